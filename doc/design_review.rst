@@ -125,7 +125,7 @@ The second review found the six cases below. Each held for the plan.
 3. Found during implementation
 ==============================
 
-The cases below were found while the switch was built and checked against a cycle model, when the tile's clock tree was first built and the routed tile was signed off, and when the complex was first routed. Case 3.1 is open.
+The cases below were found while the switch was built and checked against a cycle model, when the tile's clock tree was first built and the routed tile was signed off, and when the complex was first routed. Case 3.1 is open. Case 3.7 replaces the fix of case 3.6.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,8 @@ The cases below were found while the switch was built and checked against a cycl
      - medium
      - The jogs are made in the north margin on M4 and M6 (specification section 8.2). The margin holds no cells
      - complex global route (runs/complex_route_second.rst)
+   * - 3.7
+     - With the jogs of case 3.6 in the north margin, 784 wires of 55 um each must cross a 6 um margin. A diagnostic global route of the clock-tree database put about 80% of its 50,005 overflow there, on M6, and a margin 8 um taller still left 39,587
+     - high
+     - The tile's ``z_near`` inputs and outputs are interleaved bit by bit on its north edge (``in_word[0]``, ``out_word[0]``, ``in_word[1]``, ...). Tile t and tile 7 - t share a column and an orientation, so each output lies one pin step (0.48 um, more across an M7 strap pair) from the input that it drives, and each z wire runs straight from the margin to the spine. Specification section 8.2
+     - complex global route (runs/complex_route_fourth.rst)

@@ -315,9 +315,11 @@ north tiles' buses cross the spine and then the south tiles on M7, about
 
 The north tiles' ``z_near`` pins are reached in the north margin and run
 south over their own tiles on M7 to the spine. A tile's ``z_near`` inputs
-and outputs stand in two halves 57 um apart, so every wire of a z link
-must jog by that much. The jogs are made on M4 and M6 in the north margin,
-which leaves the spine to the north row's long y link and ring.
+and outputs are interleaved bit by bit on its north edge, and tile t and
+tile 7 - t share a column and an orientation, so every output lies one pin
+step (0.48 um, or the width of an M7 strap pair) from the input that it
+drives. A z wire therefore runs straight from the margin to the spine with
+a jog of one pin step, and the margin carries no long horizontal wire.
 
 9. Timing budgets
 =================

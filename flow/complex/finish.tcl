@@ -26,6 +26,14 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# The platform gives M8 and M9 no resistance, which stops a drop analysis
+# of the final database (PSM-0021). They take the M7 sheet resistance,
+# 0.40 ohm a square at the 0.04 um minimum width, as the own IR check does;
+# set_layer_rc stores it in the database's technology.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+
 # The router's patches are dropped by extraction, so the views are
 # written first.
 set build $::env(COMPLEX_BUILD)

@@ -113,14 +113,32 @@ for {set pair -6} {$pair <= 6} {incr pair} {
   lappend m7_keepout [list [expr {$center - 0.922}] [expr {$center + 0.922}]]
 }
 
-foreach {edge layer link step keepout} [list \
-  north M5 z_near 10 $m7_keepout \
-  east  M4 x_near 5  {} \
-  west  M4 y_near 5  {} \
+#
+# Tile t and tile 7 - t share a column and an orientation, and the z link
+# joins the north edge of one to the north edge of the other. The z_near
+# inputs and outputs are therefore interleaved bit by bit (in_word[0],
+# out_word[0], in_word[1], ...), so that the output of one tile lies one
+# pin step from the input that it drives on the other, and a z wire runs
+# straight from the north margin to the spine with a jog of one pin step.
+# The x_near and y_near edges face a mirrored neighbour and keep their
+# inputs and outputs in two halves.
+foreach {edge layer link step keepout order} [list \
+  north M5 z_near 10 $m7_keepout interleaved \
+  east  M4 x_near 5  {}          halves \
+  west  M4 y_near 5  {}          halves \
 ] {
   set names {}
-  foreach bus [list ${link}_in_word* ${link}_in_valid ${link}_in_down ${link}_out_word* ${link}_out_valid ${link}_out_down] {
-    lappend names {*}[bus_bits $bus]
+  if {$order eq "interleaved"} {
+    foreach part {word* valid down} {
+      foreach in [bus_bits ${link}_in_$part] out [bus_bits ${link}_out_$part] {
+        if {$in eq "" || $out eq ""} { error "${link}_in_$part and ${link}_out_$part differ in width" }
+        lappend names $in $out
+      }
+    }
+  } else {
+    foreach bus [list ${link}_in_word* ${link}_in_valid ${link}_in_down ${link}_out_word* ${link}_out_valid ${link}_out_down] {
+      lappend names {*}[bus_bits $bus]
+    }
   }
   place_edge $edge $layer $names $step $keepout
 }
