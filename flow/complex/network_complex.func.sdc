@@ -98,9 +98,13 @@ set_output_delay {*}$ring_outside -min 0    [concat $ring_outputs $ring_scan_out
 # ------------------------------------------------------------------
 # Both resets are asynchronous at the ports and enter two-flop synchronizers,
 # so each is bounded to 40% of its own clock period instead of a port budget.
-# The zero input delay only names the clock of the port.
-set_input_delay  {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay  {*}$ring_outside 0 [get_ports ring_rst_n]
+# The zero input delay only names the clock of the port. It is set against
+# the clock's ideal edge: against the mean arrival, the reference register's
+# latency (582 ps at SS on the clock-tree database) would count inside the
+# 400 ps bound, which -ignore_clock_latency does not take out of an input
+# delay.
+set_input_delay  -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay  -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 400  -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizer resolves the arrival time, so no hold check applies.

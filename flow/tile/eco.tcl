@@ -59,6 +59,37 @@ for {set round 1} {$round <= 20} {incr round} {
   if {!$changed} break
 }
 
+# Each data-path buffer on a path that misses hold at SS by the 3 ps
+# margin moves one flavour slower (SL to L, L to R), and back again if a
+# path through it then misses setup by the 5 ps margin. Sign-off of the
+# routed tile found one link input 14 fs short of its 40 ps hold floor at
+# SS behind an SL hold buffer.
+set slower {SL L L R}
+for {set round 1} {$round <= 10} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0.003 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "output"} continue
+      set inst   [$pin instance]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUF\S*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      set target [get_lib_cells -quiet */${stem}[dict get $slower $flavour]]
+      if {![llength $target]} continue
+      replace_cell $inst [lindex $target 0]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -through $pin] 0] slack]
+      if {$setup < 0.005} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  puts "eco hold round $round: $changed buffers slowed, worst hold slack [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+  if {!$changed} break
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
