@@ -31,3 +31,7 @@ complex_cts_8,network_complex,cts,c17102b,-181.6,-6059,4.9,,,5110,38352,core_clk
 complex_grt_8,network_complex,global_route,94ae0f5,,,,47321,,,,stage route after 15 rounds on the clock-tree database; M6 47301; M6 reserve 5%
 tile_clean_1,router_tile,final,3743ff2,,,2.3,0,0,5007.9,34862,make tile-final in a fresh build folder; detailed route 1 h 23 min on 8 threads; signoff router_tile.clean -3.5 ps setup at 68 link inputs before the ECO fix
 complex_strip_trial,network_complex,global_route,uncommitted,,,,50627,,,,trial; strip 4.05 um above the macros (641.358 x 184.200); report lists 136 overflow cells none in the strip; M6 50593 in layer totals
+tile_pins_1,router_tile,final,e296bb4,2.1,0,0.96,0,0,5013.1,34950,make tile-final in a fresh build folder with the z_near pins interleaved; signoff router_tile.pins PASS; the run before the hold ECO failed hold at SS by 14 fs at one link input
+complex_congestion_pins,network_complex,placement,f32a50e,,,,20175,,,,make complex-congestion (10 rounds) on the placed complex with the new tile; M6 20054; north margin clear
+complex_cts_pins,network_complex,cts,e296bb4,-159.0,-5317.7,5.6,,,5094.6,38092,make complex-grt; clock tree stage; spread 77.9 ps SS and 86.0 ps FF on placement parasitics; 5741 hold buffers
+complex_grt_pins,network_complex,global_route,e296bb4,-713.4,-101086.4,-170.5,22209,,5094.6,38092,make complex-grt; route after 15 rounds; M6 22157; timing on global-route parasitics before routed repair; clock spread 251.8 ps at SS

@@ -107,7 +107,7 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ------------------------------------------------------------------
 # The macros stand upright, so their M4 rails run east to west. Two M5
 # pairs over each macro pick them up, clear of the pin edge on either side,
-# and M6 straps join them to an M7 pair of the macro's own, which reaches
+# and M6 straps join them to two M7 pairs of the macro's own, which reach
 # the M8 straps. The core M7 pairs pass beside the upright macros, not over
 # them. A macro draws 3 mW, so the M6 straps stand 8.64 um apart to leave
 # M6 free for the strip's east-west buses, which have no other layer over
@@ -115,7 +115,11 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -macro -name queue -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid queue -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.6
-add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset 3.5 -number_of_straps 1
+# With one pair, the macros were the worst nodes of the complex's VDD drop
+# (16.7 mV at 1.25 times virus power, against 12.1 mV at the worst other
+# node). The macros stand outside the columns' pin spans, so the tiles'
+# buses do not cross them on M7.
+add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing $m7_gap -pitch 4.32 -offset 1.5 -number_of_straps 2
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M6}
 add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -13,22 +13,21 @@ in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The router tile is routed to GDS and
-signed off: rebuilt by `make tile-final` from the committed flow in a
-fresh build folder, its full `signoff run` gives **SIGNOFF PASS** (run
-`router_tile.clean4`, commit 3743ff2; runs/tile_route_third.rst), as the
-earlier hand-finished tile did (runs/signoff_first.rst). The complex has
-a new floorplan (upright queue macros beside the columns' pin spans,
-review cases 3.5 and 3.6), a balanced clock tree and a global route that
-still overflows (runs/complex_route_second.rst), so it has no detailed
-route, GDS or sign-off yet. The overflow is located: about 80% lies in the
-north margin, where the z links jog along the tiles' north edges and the
-layer assignment loads M6 while M4 and M2 stay half free; the queue macros,
-which the earlier grid left floating, now have their own M7 pairs, and the
-grid's M8 and M9 were widened for IR (runs/complex_route_third.rst). On a
-fresh machine `make tile-final` rebuilt the tile to GDS with the same
-stage figures as run `router_tile.clean4`. The complex's figures come from the runs named in the
-table.
+The design is **not signed off**. The figures below come from commit
+e296bb4 unless a row names another run. The router tile is routed to GDS
+and signed off: rebuilt by `make tile-final` on an empty build folder with
+its `z_near` inputs and outputs interleaved bit by bit (review case 3.7),
+its full `signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`,
+commit e296bb4; runs/complex_route_fourth.rst). The complex has a
+floorplan with upright queue macros beside the columns' pin spans, a
+balanced clock tree (77.9 ps at SS) and a global route that still
+overflows by 22,209, all but 52 on M6 in the spine and the strip; the
+north margin, which held about 80% of the earlier overflow, is clear
+(runs/complex_route_fourth.rst). The complex therefore has no detailed
+route, GDS or sign-off yet. The grid now gives each queue macro two M7
+pairs, which brought the complex's estimated IR drop within its share in
+a diagnostic run; the complex has not been placed and routed with it
+beyond global placement.
 
 The RTL is frozen at commit 4a8ce26, the RTL of every run above. From
 then on an RTL change names its reason (a report, a review case or a
@@ -47,24 +46,25 @@ below.
 | Coverage, lines and branches | 90% | tile 100% and 100%, complex 100% and 100% (one listed exclusion) | `router_tile.check`, `network_complex.mut1` |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 14 of 20; complex 26 of 30 and 18 of 20 | `router_tile`, `network_complex.cov-mutants` |
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
-| Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +0.006 ps, worst hold +2.3 ps | `router_tile.clean4` |
-| Tile clock skew | 80 ps | 43.3 ps at SS | `router_tile.clean4` |
-| Complex skew and timing | 100 ps, met | not met: the current tree spreads 61.8 ps at SS and 79.8 ps at FF in the clock tree stage (placement parasitics), setup -181.6 ps at SS at port budgets; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_second.rst, runs/flat_timing_first.rst |
+| Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
+| Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
+| Complex skew and timing | 100 ps, met | not met: the tree spreads 77.9 ps at SS in the clock tree stage (placement parasitics) and 251.8 ps on global-route parasitics; setup -159.0 ps at SS after the tree (scan outputs and the reset pipeline into the tiles), -713.4 ps on global-route parasitics before routed repair; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fourth.rst, runs/flat_timing_first.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
-| Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,862 placed | runs/tile_size.rst, `router_tile.clean4` |
+| Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,230 at synthesis, within 1.5 times the ceiling | `network_complex` size check |
-| Virus power above sustained power | yes, at each level | tile 23.37 against 19.09 mW; complex 281.7 against 224.3 mW (estimate: placed complex, placement parasitics, typical-only SRAM view) | `check-power`, runs/power_first.rst |
-| Static IR drop of the tile at virus power | 0.6% (its share) | 0.51% (3.6 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.clean4` ir |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added | tile 0.70% VDD, 0.71% VSS (share 0.75%); complex estimate on the clock-tree database with the current grid 2.81% VDD, 2.70% VSS, so 3.51% and 3.41% in all (first grid: 4.89% VDD) | `check-ir`, runs/power_first.rst, runs/complex_route_third.rst |
-| Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.clean4` |
-| Complex routing | no overflow | 47,321 overflow after 15 rounds of the global route stage, all but 20 on M6, about 80% of it in the north margin (was 258,708) | runs/complex_route_second.rst |
+| Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
+| Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) | `check-ir`, runs/complex_route_fourth.rst |
+| Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
+| Complex routing | no overflow | 22,209 overflow after 15 rounds of the global route stage, all but 52 on M6, in the spine and the strip (was 47,321 with the north margin full) | runs/complex_route_fourth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database) | `check-utilization` |
 
 Closed: specification, interface and review table; RTL of both levels at
 full size; reference model and unit tests; the complex testbench with
 twelve runs, the coverage and mutation bars met at both levels;
 constraints of both levels in both modes; the tile from RTL to GDS by
-make with scan, clock tree, route and a flavour-swap ECO, signed off;
+make with scan, clock tree, route and a flavour-swap ECO for setup and
+hold, signed off;
 the complex's floorplan, placement and balanced clock tree; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
@@ -72,7 +72,7 @@ coverage (a clean-checkout run of `.ci/run` at 3743ff2 exited 0 in 27
 minutes, above the 20-minute aim).
 
 Open (each is a row of signoff/pending): the complex's routing (M6 in
-the north margin, spine and strip), and with it its GDS, timing, power, IR, DRC and LVS;
+the spine and strip, clock nets detoured by the congestion), and with it its GDS, timing, power, IR, DRC and LVS;
 flat timing of both levels on their sign-off views; the single-link
 deflection limit of the livelock argument (review 3.1).
 
