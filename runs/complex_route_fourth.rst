@@ -174,6 +174,15 @@ gives each macro two pairs. The database carries no clock tree; the
 earlier estimate on a clock-tree database counted 13.9 mW for the tree and
 hold buffers (runs/complex_route_third.rst).
 
+With the two pairs, ``make complex-global complex-check`` on a separate
+build folder passed every floorplan check row, the regenerated bump list
+equalled the committed one, and ``signoff run --early`` on its global
+placement passed placement, exceptions, constrained and sdc (SIGNOFF
+PARTIAL, as an early run is). The complex has not been taken further with
+this grid. runs/complex_placed.png is that build's detailed placement
+(``make complex-picture``); runs/tile_routed.png is the GDS of the tile
+of e296bb4 (``make tile-routed-picture``).
+
 Next steps
 ----------
 
