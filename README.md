@@ -68,8 +68,10 @@ hold, signed off;
 the complex's floorplan, placement and balanced clock tree; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at 3743ff2 exited 0 in 27
-minutes, above the 20-minute aim).
+coverage (a clean-checkout run of `.ci/run` at e296bb4 exited 0 in
+about 43 minutes on a loaded machine, above the 20-minute aim; the grid
+change after it was checked by `make complex-global complex-check` and an
+early sign-off run).
 
 Open (each is a row of signoff/pending): the complex's routing (M6 in
 the spine and strip, clock nets detoured by the congestion), and with it its GDS, timing, power, IR, DRC and LVS;
