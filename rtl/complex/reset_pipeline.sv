@@ -22,9 +22,12 @@ module reset_pipeline #(
   );
 
   // one register chain per target
+  // Synthesis would merge the equal chains into one register that drives
+  // every target across the die, so each chain is kept.
   for (genvar t = 0; t < TARGETS; t++) begin : target
     logic [STAGES-1:0] stage_n;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       stage_n[0] <= synchronized_n;
       for (int s = 1; s < STAGES; s++) begin
