@@ -125,7 +125,7 @@ The second review found the six cases below. Each held for the plan.
 3. Found during implementation
 ==============================
 
-The cases below were found while the switch was built and checked against a cycle model, when the tile's clock tree was first built and the routed tile was signed off, and when the complex was first routed. Case 3.1 is open. Case 3.7 replaces the fix of case 3.6.
+The cases below were found while the switch was built and checked against a cycle model, when the tile's clock tree was first built and the routed tile was signed off, and when the complex was first routed. Case 3.1 is open. Case 3.7 replaces the fix of case 3.6, and case 3.8 gives the north margin of case 1.10 rows and the north row's long y link.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,18 @@ The cases below were found while the switch was built and checked against a cycl
      - high
      - The tile's ``z_near`` inputs and outputs are interleaved bit by bit on its north edge (``in_word[0]``, ``out_word[0]``, ``in_word[1]``, ...). Tile t and tile 7 - t share a column and an orientation, so each output lies one pin step (0.48 um, more across an M7 strap pair) from the input that it drives, and each z wire runs straight from the margin to the spine. Specification section 8.2
      - complex global route (runs/complex_route_fourth.rst)
+   * - 3.8
+     - The 12 um spine cannot hold the north row's long y link beside the ring, the reset pipeline, the north clock trunk and the north tiles' ``z_far`` and scan wires. With the margin cleared by case 3.7, the global route stage still ended at 22,209 overflow on M6, in the spine and the strip. A cut across the spine was crossed by 475 nets, 192 of them the north row's long y link and 77 the south row's, whose repeaters the legalizer had put into the spine
+     - high
+     - The north margin takes the whole rows that keep the outline at 3.5:1 (8.91 um, outline 641.358 x 183.060 um) and carries the north row's long y link and its repeaters. A trial global route then found M6 full over the queue pairs, the only layer on which east-west wires cross them, so the south row's link is split by bit between the strip (even word bits, valid and down) and the spine (odd word bits). After repair, each link's repeaters are moved into their band and detailed placement legalizes them there. The core straps keep a 1.08 um halo from each tile, so that no M6 strap runs over the north tiles' edge where the ``z_near`` via stacks land. Specification section 8.2
+     - complex floorplan check (north margin); complex global route
+   * - 3.9
+     - A tile's scan chains had their ports on the west edge. In the functional mode the complex's scan outputs keep 40% of the core clock period as output delay, and from the east tiles a 600 um wire to the west edge missed that budget by about 170 ps after the clock tree, on placement parasitics
+     - medium
+     - A tile's scan ports stand on the outer edge of its row at the x of the tile's scan pins: the south row's on the south edge beside the column's link ports, the north row's on the north edge, reached on M7 over the tile. The top's four ``core_clk`` chains, each stitched in a quarter of the die from west to east, have their ports on the south edge at the ends of their slices, since the east chain's last flop stood 600 um from the west edge (-84 ps). Specification section 8.2
+     - complex floorplan check (pin sides); complex timing after the clock tree
+   * - 3.10
+     - Synthesis merged the 17 equal register chains of the core reset pipeline into one, so a single register drove the ``core_rst_n`` pins of all eight tiles, the queues and the top's logic across the die. After the clock tree its paths to the tiles missed setup by up to 123 ps at SS on placement parasitics
+     - medium
+     - Each chain's process carries a keep attribute, so synthesis keeps the 17 chains of the RTL and each last register can stand beside its target. RTL change (``reset_pipeline``) after the freeze, for this timing report. Specification section 6.2
+     - complex timing after the clock tree

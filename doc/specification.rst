@@ -194,7 +194,9 @@ most 80 ps within a tile and 100 ps across the complex.
 
 Each reset port is synchronized once at the top and reaches every tile
 and the top's logic through pipeline registers of equal depth, so all
-leave reset on one edge. Every flip-flop has a synchronous reset, because
+leave reset on one edge. Each tile, each queue and the top's logic have a
+chain of their own (17 for ``core_rst_n``), which synthesis keeps, so that
+the last register of each chain can stand beside its target. Every flip-flop has a synchronous reset, because
 no ASAP7 scan flip-flop has an asynchronous one.
 
 6.3 Scan and clock gating
@@ -271,12 +273,14 @@ Band           Height    Contents
 =============  ========  ===================================================================
 South strip    33.75 um  16 queue macros standing upright, back to back in pairs, one pair
                          to a tile; queue logic, eject stages, port buffers, ring master at
-                         the west end, the south row's long y link, south clock trunk
+                         the west end, even word bits of the south row's long y link,
+                         south clock trunk
 South tiles    64.26 um  tiles 0 to 3
-Spine          11.88 um  north row's long y link and repeaters, north clock trunk, reset
-                         pipeline
+Spine          11.88 um  north clock trunk, reset pipeline, odd word bits of the south
+                         row's long y link
 North tiles    64.26 um  tiles 7 to 4
-North margin   6 um      via stacks from each north tile's z_near pin up to M7
+North margin   8.91 um   via stacks from each north tile's z_near pin up to M7, the north
+                         row's long y link and its repeaters
 =============  ========  ===================================================================
 
 With the plan's tile of 120 x 52.5 um the width was 4 x 120 um of tiles,
@@ -286,8 +290,11 @@ are planned one routing track short of 12 um (11.976 um). The strip is as
 tall as an upright queue macro (33.6 um, 33.75 um in whole rows), because
 a rotated macro leaves 52 of its pins without router access (design
 review case 3.5), and the spine takes the 44 whole rows that fit in
-12 um. The outline is then 641.358 x 180.150 um, a ratio of 3.56:1. The
-die area is 0.1155 mm2, of which the eight tiles take 0.0747 mm2 (65%).
+12 um. That spine cannot also carry the north row's long y link (design
+review case 3.8), so the link runs in the north margin, which takes the
+33 whole rows that keep the outline at 3.5:1. The outline is then
+641.358 x 183.060 um, a ratio of 3.50:1. The die area is 0.1174 mm2, of
+which the eight tiles take 0.0747 mm2 (64%).
 
 Both tiles of a column have their south-edge pins in the same span
 (84.7 um), and the port buffers stand right above the south-edge pins.
@@ -309,9 +316,21 @@ column order. Within a column, the south tile's and the north tile's
 buses are interleaved bit by bit in the tile's own pin order (mirrored in
 MY columns), so that each wire drops almost straight to its pin. The
 north tiles' buses cross the spine and then the south tiles on M7, about
-770 wires over a 120 um tile. The ``ring_``, ``scan_``, ``core_rst_n``,
-``ring_clk`` and ``ring_rst_n`` ports are on the west edge, and
-``core_clk`` is at the middle of the south edge.
+770 wires over a 120 um tile. The ``ring_`` ports, ``core_rst_n``,
+``ring_clk``, ``ring_rst_n``, ``scan_en`` and the top's ``ring_clk``
+chain are on the west edge, and ``core_clk`` is at the middle of the
+south edge. The top's four ``core_clk`` chains are stitched in four
+slices of the die from west to east, so each has its ``scan_in`` and
+``scan_out`` bits on the south edge at the ends of its slice. A tile's nine chains have their ``scan_in`` and ``scan_out``
+bits on its row's outer edge at the x of the tile's scan pins: the south
+row's among the column's link ports, the north row's on the north edge,
+reached on M7 over the tile (design review case 3.9).
+
+The north row's long y link runs in the north margin with its
+repeaters. Over a queue pair the strip has only M6 for east-west wires,
+so the south row's link is split by bit: the even word bits, valid and
+down run in the strip and the odd word bits in the spine. The repeaters
+are moved into their band after repair and legalized there.
 
 The north tiles' ``z_near`` pins are reached in the north margin and run
 south over their own tiles on M7 to the spine. A tile's ``z_near`` inputs
@@ -319,7 +338,8 @@ and outputs are interleaved bit by bit on its north edge, and tile t and
 tile 7 - t share a column and an orientation, so every output lies one pin
 step (0.48 um, or the width of an M7 strap pair) from the input that it
 drives. A z wire therefore runs straight from the margin to the spine with
-a jog of one pin step, and the margin carries no long horizontal wire.
+a jog of one pin step, and the z wires make no horizontal run in the
+margin.
 
 9. Timing budgets
 =================
@@ -357,8 +377,8 @@ complex meets the floor with hold buffers on its own wire, where the
 so a tile drives its link outputs no earlier than its mean clock
 arrival. The tile output allows for the SDFHx1 clock-to-QN of 97 to
 118 ps at SS and a pin buffer. The long y link is about 670 um and needs
-about 420 ps at SS on M6 with repeaters every 150 um, in the spine and
-the strip. The links are also timed flat at the top.
+about 420 ps at SS on M6 with repeaters every 150 um, in the north
+margin, the strip and the spine. The links are also timed flat at the top.
 
 The complex port budgets are those of the specification: 400 ps on the
 off-chip link ports, 450 ps on the network-interface ports, 4 ns on the

@@ -36,21 +36,23 @@ verdict outline [expr {$ratio >= 3.5 && $ratio <= 4.5}] \
 # Tile t is found by its far x link, and must stand in row t / 4 and in
 # column t (south) or 7 - t (north), R0 in even columns and MY in odd ones.
 # After placement a port buffer may stand between the port and the tile.
+proc tile_behind {net depth} {
+  if {$net eq "NULL" || $depth > 3} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "router_tile"} { return $inst }
+    if {[string match BUF* $master] && [$iterm isInputSignal]} {
+      set found [tile_behind [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
 set tiles {}
 for {set t 0} {$t < 8} {incr t} {
-  set net [[$block findBTerm "link_${t}_x_in_word\[0\]"] getNet]
-  for {set step 0} {$step < 3 && ![dict exists $tiles $t]} {incr step} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "router_tile"} { dict set tiles $t $inst }
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} break
-    set net $next
-  }
+  set tile [tile_behind [[$block findBTerm "link_${t}_x_in_word\[0\]"] getNet] 0]
+  if {$tile ne ""} { dict set tiles $t $tile }
 }
 set columns [lsort -integer -unique [lmap {t tile} $tiles {expr {[[$tile getBBox] xMin]}}]]
 set rows    [lsort -integer -unique [lmap {t tile} $tiles {expr {[[$tile getBBox] yMin]}}]]
@@ -138,13 +140,16 @@ foreach row [$block getRows] {
   dict set row_y [[$row getBBox] yMin] 1
   if {[near_block [$row getBBox]]} { incr near_rows }
 }
+# The north margin holds only taps and the repeaters of the north row's
+# long y link.
+set north_top [lindex [lsort -integer [lmap {t tile} $tiles {expr {[[$tile getBBox] yMax]}}]] end]
 set legal 1
 set intruders 0
 set margin_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  if {[$box yMax] > [$core yMax]} { incr margin_cells }
+  if {[$box yMin] >= $north_top && ![regexp {^(TAPCELL|BUF|INV|HB)} [[$inst getMaster] getName]]} { incr margin_cells }
   if {![dict exists $row_y [$box yMin]]} { set legal 0 }
   if {[near_block $box]} { incr intruders }
 }
@@ -152,7 +157,8 @@ if {!$legal} { set intruders 0 }
 verdict block_halos [expr {$near_rows == 0 && $intruders == 0}] \
   "$near_rows rows and [expr {$legal ? $intruders : "(not legalized)"}] cells within $halo um of a tile or macro"
 
-verdict north_margin [expr {$margin_cells == 0}] "$margin_cells cells above the core"
+verdict north_margin [expr {$margin_cells == 0 && [$core yMax] > $north_top}] \
+  [format "%d cells other than taps and repeaters in the %.3f um above the north tiles" $margin_cells [um [expr {[$core yMax] - $north_top}]]]
 
 # ------------------------------------------------------------------
 # Pin sides and order
@@ -166,8 +172,33 @@ foreach bterm [$block getBTerms] {
   if {[llength $pins] != 1} { lappend misplaced $name; continue }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set tile "NULL"
+  if {[regexp {^scan_(in|out)\[} $name]} {
+    set net [$bterm getNet]
+    for {set step 0} {$step < 3 && $net ne "NULL" && $tile eq "NULL"} {incr step} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "router_tile"} { set tile $inst }
+        if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal] != [string match scan_in* $name]} continue
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm [expr {[string match scan_in* $name] ? "Y" : "A"}]] getNet]
+        }
+      }
+      set net $next
+    }
+  }
   if {[regexp {^(link|ni)_} $name]} {
     set ok [expr {[$box yMin] == [$die yMin] && $layer in {M5 M7}}]
+  } elseif {$tile ne "NULL"} {
+    # a tile's scan port stands on its row's outer edge, over the tile
+    set tile_box [$tile getBBox]
+    set south [expr {[$tile_box yMin] == [lindex $rows 0]}]
+    set ok [expr {($south ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]) &&
+                  [$box xMin] >= [$tile_box xMin] - 6 * $dbu && [$box xMax] <= [$tile_box xMax] + 6 * $dbu}]
+  } elseif {[regexp {^scan_(in|out)\[} $name]} {
+    # the top's own chains end on the west or the south edge
+    set ok [expr {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin]}]
   } elseif {$name eq "core_clk"} {
     set ok [expr {[$box yMin] == [$die yMin] && abs([$box xMin] - $middle) < $dbu}]
   } else {

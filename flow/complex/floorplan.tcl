@@ -24,13 +24,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width   [um [$site getWidth]]
 set row_height   [um [$site getHeight]]
 
-# Channels, spine and margin widths of the plan. place_macro moves a
-# tile up to one M5 track (0.048 um) east to put its pins on track, so the
-# channels are planned one track short of their 12 um limit.
+# Channel and spine widths of the plan. place_macro moves a tile up to one
+# M5 track (0.048 um) east to put its pins on track, so the channels are
+# planned one track short of their 12 um limit.
 set channel      [expr {12.0 - 0.048}]
 set end_channel  12.0
 set spine        12.0
-set margin       6.0
 
 # The queue macros stand upright, so the strip is as tall as a macro. A
 # rotated macro has its M4 pins on a horizontal edge, where the router can
@@ -50,10 +49,17 @@ set strip        [snap $strip $row_height]
 set spine        [snap_down $spine $row_height]
 set tile_row     [snap $tile_height $row_height]
 set core_width   [snap [expr {2 * $end_channel + 4 * $tile_width + 3 * $channel}] $site_width]
-set core_height  [expr {$strip + 2 * $tile_row + $spine}]
-set die_height   [expr {$core_height + $margin}]
+set tiles_top    [expr {$strip + 2 * $tile_row + $spine}]
 
-# The north margin is outside the core, so it holds no rows and no cells.
+# North margin
+# The 12 um spine cannot hold the north row's long y link beside the rest,
+# so that link and its repeaters run in the north margin. The margin takes
+# the whole rows that keep the outline at 3.5:1 or wider.
+set min_ratio    3.5
+set margin       [snap_down [expr {$core_width / $min_ratio - $tiles_top}] $row_height]
+set core_height  [expr {$tiles_top + $margin}]
+set die_height   $core_height
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area  "0 0 $core_width $die_height" \
   -core_area "0 0 $core_width $core_height"
@@ -220,5 +226,5 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-puts [format "outline %.3f x %.3f um, core height %.3f um" $core_width $die_height $core_height]
+puts [format "outline %.3f x %.3f um, north margin %.3f um" $core_width $die_height $margin]
 write_db $build/2_1_floorplan.odb

@@ -40,15 +40,18 @@ report_stage routed
 # ------------------------------------------------------------------
 repair_design
 
+# Repair buffers a long wire over a tile or a channel at tile height, up
+# to 32 um from the nearest row, beyond the legalizer's default reach.
+set displacement {80 40}
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pins.tcl   South and west edge pins of the complex
+# pins.tcl   Edge pins of the complex
 # ------------------------------------------------------------------
 set build $::env(COMPLEX_BUILD)
 read_db $build/2_2_power.odb
@@ -60,6 +60,9 @@ proc spread_pins {pins layers lo hi edge {targets {}}} {
   if {$edge eq "south"} {
     $band init $lo [$die yMin] $hi [expr {[$die yMin] + $reach}]
     set axis X
+  } elseif {$edge eq "north"} {
+    $band init $lo [expr {[$die yMax] - $reach}] $hi [$die yMax]
+    set axis X
   } else {
     $band init [$die xMin] $lo [expr {[$die xMin] + $reach}] $hi
     set axis Y
@@ -86,6 +89,9 @@ proc spread_pins {pins layers lo hi edge {targets {}}} {
     if {$edge eq "south"} {
       odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$spot - $width / 2}] [$die yMin] \
         [expr {$spot + $width / 2}] [expr {[$die yMin] + $depth}]
+    } elseif {$edge eq "north"} {
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$spot - $width / 2}] [expr {[$die yMax] - $depth}] \
+        [expr {$spot + $width / 2}] [$die yMax]
     } else {
       odb::dbBox_create $bpin [$tech findLayer $layer] [$die xMin] [expr {$spot - $width / 2}] \
         [expr {[$die xMin] + $depth}] [expr {$spot + $width / 2}]
@@ -102,6 +108,35 @@ for {set t 0} {$t < 8} {incr t} {
   foreach iterm [[[$block findBTerm "link_${t}_x_in_word\[0\]"] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "router_tile"} { dict set tile_of $t [$iterm getInst] }
   }
+}
+
+# A tile's scan chains have ports of their own on the tile row's outer
+# edge, at the x of the tile's scan pins: the south row's on the south edge
+# and the north row's on the north edge, reached on M7 over the tile. From
+# the west edge, the chains of the east tiles missed the 40% port budget of
+# the core clock by about 170 ps.
+set tile_scan {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "router_tile"} continue
+    dict for {t tile} $tile_of {
+      if {$tile eq $inst} { dict set tile_scan [$bterm getName] [list $t [[$iterm getMTerm] getName]] }
+    }
+  }
+}
+if {[dict size $tile_scan] != 144} { error "[dict size $tile_scan] of 144 tile scan ports found" }
+
+# The top's own core_clk chains are stitched in four slices of the die, west
+# to east, so each chain's ports stand on the south edge at the ends of its
+# slice, next to its first and last flops.
+set top_scan {}
+set die_width [expr {[$die xMax] - [$die xMin]}]
+foreach chain {72 73 74 75} {
+  set slice [expr {$chain - 72}]
+  dict set top_scan "scan_in\[$chain\]"  [expr {[$die xMin] + $die_width * $slice / 4 + round(8.0 * $dbu)}]
+  dict set top_scan "scan_out\[$chain\]" [expr {[$die xMin] + $die_width * ($slice + 1) / 4 - round(8.0 * $dbu)}]
 }
 
 # ------------------------------------------------------------------
@@ -130,6 +165,18 @@ for {set column 0} {$column < 4} {incr column} {
       lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] $row $name]
     }
   }
+  dict for {name entry} $tile_scan {
+    lassign $entry t tile_pin
+    if {$t != $column} continue
+    set box [[[dict get $tile_of $t] findITerm $tile_pin] getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] 0 $name]
+  }
+  set span [[dict get $tile_of $column] getBBox]
+  dict for {name x} $top_scan {
+    if {$x >= [$span xMin] - round(6.0 * $dbu) && $x < [$span xMax] + round(6.0 * $dbu)} {
+      lappend keyed [list $x 0 $name]
+    }
+  }
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
   set names   {}
@@ -153,10 +200,28 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 spread_pins core_clk M7 [expr {$middle - $half_gap}] [expr {$middle + $half_gap}] south
 
 # ------------------------------------------------------------------
+# North edge
+# ------------------------------------------------------------------
+for {set t 4} {$t < 8} {incr t} {
+  set keyed {}
+  dict for {name entry} $tile_scan {
+    lassign $entry tile_index tile_pin
+    if {$tile_index != $t} continue
+    set box [[[dict get $tile_of $t] findITerm $tile_pin] getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set box   [[dict get $tile_of $t] getBBox]
+  spread_pins [lmap entry $keyed {lindex $entry 1}] [lrepeat [llength $keyed] M7] \
+    [$box xMin] [$box xMax] north [lmap entry $keyed {lindex $entry 0}]
+  puts [format "north %4d pins over tile %d" [llength $keyed] $t]
+}
+
+# ------------------------------------------------------------------
 # West edge
 # ------------------------------------------------------------------
-# Ring, resets and scan lie between the strip and the spine, the ring master
-# at the bottom.
+# Ring, resets, scan enable and the ring_clk chain lie between the strip and
+# the spine, the ring master at the bottom.
 proc bits {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -170,7 +235,9 @@ foreach pattern {ring_cmd_valid ring_cmd_ready ring_cmd_write ring_cmd_target* r
   set west [concat $west [bits $pattern]]
 }
 for {set chain 0} {$chain < 77} {incr chain} {
-  lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {![dict exists $tile_scan $name] && ![dict exists $top_scan $name]} { lappend west $name }
+  }
 }
 set top [[[dict get $tile_of 7] getBBox] yMin]
 spread_pins $west [lrepeat [llength $west] M4] [$die yMin] $top west

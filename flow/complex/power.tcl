@@ -99,7 +99,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------
 # Tiles
 # ------------------------------------------------------------------
-define_pdn_grid -macro -name tile -cells router_tile -grid_over_boundary
+# The core straps keep the rows' 1.08 um halo from each tile, or an M6
+# strap runs right over the north tiles' edge, where the z_near via stacks
+# must land.
+define_pdn_grid -macro -name tile -cells router_tile -grid_over_boundary -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------
