@@ -9,10 +9,9 @@ read_db $::env(COMPLEX_BUILD)/5_1_grt.odb
 # the tiles; no guide uses it, and the router stops at M7. The router stops
 # after 16 rounds, so that a route that does not converge still ends with
 # its markers reported.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(COMPLEX_BUILD)/reports
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 4 \
   -droute_end_iter      16 \

@@ -23,11 +23,24 @@ source $::env(COMPLEX_DIR)/route_layers.tcl
 # stands 24 nm from the macro's VSS rail (DRT-0073, no access point), so
 # the global router takes the pins' own shapes.
 set reports $::env(COMPLEX_BUILD)/reports
+
+# With overflow left after its rounds, the router drops the tree's
+# non-default rule from one clock net and starts its rounds again, once
+# for each such net, so the rules are taken off before the route.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule "NULL"
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets clock nets"
+
 # The route goes on with what overflow is left after the rounds, so that
 # the detailed router reports where it stays. Each round takes one to two
 # minutes here, and the trial routes gained little after the tenth.
 global_route \
-  -congestion_iterations 15 \
+  -congestion_iterations 10 \
   -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt \
   -verbose
@@ -40,19 +53,21 @@ report_stage routed
 # ------------------------------------------------------------------
 repair_design
 
+# An incremental route without -congestion_iterations runs up to 50
+# rounds, so the repairs' routes get three.
 # Repair buffers a long wire over a tile or a channel at tile height, up
 # to 32 um from the nearest row, beyond the legalizer's default reach.
 set displacement {80 40}
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 check_placement -verbose
 global_connect
