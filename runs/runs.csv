@@ -35,3 +35,10 @@ tile_pins_1,router_tile,final,e296bb4,2.1,0,0.96,0,0,5013.1,34950,make tile-fina
 complex_congestion_pins,network_complex,placement,f32a50e,,,,20175,,,,make complex-congestion (10 rounds) on the placed complex with the new tile; M6 20054; north margin clear
 complex_cts_pins,network_complex,cts,e296bb4,-159.0,-5317.7,5.6,,,5094.6,38092,make complex-grt; clock tree stage; spread 77.9 ps SS and 86.0 ps FF on placement parasitics; 5741 hold buffers
 complex_grt_pins,network_complex,global_route,e296bb4,-713.4,-101086.4,-170.5,22209,,5094.6,38092,make complex-grt; route after 15 rounds; M6 22157; timing on global-route parasitics before routed repair; clock spread 251.8 ps at SS
+complex_congestion_margin,network_complex,placement,721ebcf,,,,9309,,,,diagnostic: make complex-congestion with the north row's long y link in the 8.91 um north margin and the south row's in the strip; M6 9291; 2D overflow in 298 routing cells over the queue pairs
+complex_congestion_split,network_complex,placement,721ebcf,,,,10610,,,,diagnostic: as above with the south row's link split by bit between strip and spine; 2D overflow in 12 routing cells; M6 overflow in the rows next to the tiles' pin edges
+complex_place_v3,network_complex,placement,721ebcf,15.5,0,,,,,,make complex-place from synthesis with the reset chains kept and the scan ports moved; placement parasitics; floorplan check all passed
+complex_cts_v3,network_complex,cts,721ebcf,-59.7,-5050.0,-3.5,,,5173.5,39609,clock tree stage; spread 105.2 ps SS and 114.4 ps FF on placement parasitics (top sinks 488.6 to 562.4 ps at SS)
+complex_grt_v3,network_complex,global_route,31df1d1,-76.9,-691.2,-42.1,10852,,5220.0,39634,10 rounds then routed repair with three rounds per incremental route; M6 10819; before repair -138.7 ps and spread 131.7 ps on global-route parasitics; after repair spread 113.5 ps
+complex_cts_rounds8,network_complex,cts,31df1d1,-60.5,-5012.5,-2.9,,,5111.6,39093,diagnostic: clock tree stage on the placed database of 721ebcf with eight branch-rerouting rounds in clock_balance.tcl (settled in round 7); spread 109.2 ps SS and 116.7 ps FF; not committed
+complex_route_v3,network_complex,detailed_route,86800d7,,,,,3678,,,make complex-route at 12 threads on the global route stage of 31df1d1 with the M8 guides removed and the corner pin moved; 33358 markers after round 0 and 3678 after round 1; later rounds not finished when recorded

@@ -13,28 +13,30 @@ in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-e296bb4 unless a row names another run. The router tile is routed to GDS
-and signed off: rebuilt by `make tile-final` on an empty build folder with
-its `z_near` inputs and outputs interleaved bit by bit (review case 3.7),
-its full `signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`,
-commit e296bb4; runs/complex_route_fourth.rst). The complex has a
-floorplan with upright queue macros beside the columns' pin spans, a
-balanced clock tree (77.9 ps at SS) and a global route that still
-overflows by 22,209, all but 52 on M6 in the spine and the strip; the
-north margin, which held about 80% of the earlier overflow, is clear
-(runs/complex_route_fourth.rst). The complex therefore has no detailed
-route, GDS or sign-off yet. The grid now gives each queue macro two M7
-pairs, which brought the complex's estimated IR drop within its share in
-a diagnostic run; the complex has not been placed and routed with it
-beyond global placement.
+The design is **not signed off**. The tile's figures come from commit
+e296bb4 and the complex's from commits 721ebcf, 31df1d1 and 86800d7, unless a row
+names another run. The router tile is routed to GDS and signed off:
+rebuilt by `make tile-final` on an empty build folder with its `z_near`
+inputs and outputs interleaved bit by bit (review case 3.7), its full
+`signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`, commit
+e296bb4; runs/complex_route_fourth.rst). The complex was rebuilt from
+synthesis with the north row's long y link in a taller north margin, the
+south row's split between the strip and the spine, the tiles' scan ports
+on their row's outer edge and the reset chains kept (review cases 3.8 to
+3.10). Its placement meets setup on placement parasitics, its clock tree
+spreads 105.2 ps at SS, over the 100 ps limit, and its global route stage
+ends at 10,852 overflow on M6 in the rows next to the tiles' pin edges
+(runs/complex_route_fifth.rst). A detailed route of that database was
+started; it left 3,678 markers after its second round and had not
+ended when these figures were written, so the
+complex has no GDS or sign-off yet.
 
 The RTL is frozen at commit 4a8ce26, the RTL of every run above. From
 then on an RTL change names its reason (a report, a review case or a
-failing test) in its commit message. The complex's outline is now
-641.358 x 180.150 um (0.1155 mm2, 3.56:1), derived in section 8 of
-`doc/specification.rst`; the strip grew to the height of an upright
-queue macro after the freeze.
+failing test) in its commit message; commit 609f48c keeps the reset
+pipeline's chains for a timing report (review case 3.10). The complex's
+outline is now 641.358 x 183.060 um (0.1174 mm2, 3.50:1), derived in
+section 8 of `doc/specification.rst`.
 
 The targets of the specification against what was measured are listed
 below.
@@ -48,16 +50,16 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: the tree spreads 77.9 ps at SS in the clock tree stage (placement parasitics) and 251.8 ps on global-route parasitics; setup -159.0 ps at SS after the tree (scan outputs and the reset pipeline into the tiles), -713.4 ps on global-route parasitics before routed repair; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fourth.rst, runs/flat_timing_first.rst |
+| Complex skew and timing | 100 ps, met | not met: the tree spreads 105.2 ps at SS and 114.4 ps at FF in the clock tree stage (placement parasitics; the latest sinks include the lone last stages of the reset chains now kept beside their targets; a diagnostic tree with twice the branch-rerouting rounds spread 109.2 ps) and 113.5 ps on global-route parasitics after routed repair; setup -59.7 ps after the tree, -76.9 ps and hold -42.1 ps at FF on global-route parasitics; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fifth.rst, runs/flat_timing_first.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
-| Top's own cells | estimate 10,000, ceiling 20,000 | 21,230 at synthesis, within 1.5 times the ceiling | `network_complex` size check |
+| Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
 | Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
 | Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) | `check-ir`, runs/complex_route_fourth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow | 22,209 overflow after 15 rounds of the global route stage, all but 52 on M6, in the spine and the strip (was 47,321 with the north margin full) | runs/complex_route_fourth.rst |
-| Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database) | `check-utilization` |
+| Complex routing | no overflow | 10,852 overflow after 10 rounds of the global route stage, 10,819 on M6 in the rows next to the tiles' pin edges, where the layer assignment leaves M2 and M4 about half empty (was 22,209 at e296bb4); detailed route started, not converged | runs/complex_route_fifth.rst |
+| Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
 full size; reference model and unit tests; the complex testbench with
@@ -65,16 +67,17 @@ twelve runs, the coverage and mutation bars met at both levels;
 constraints of both levels in both modes; the tile from RTL to GDS by
 make with scan, clock tree, route and a flavour-swap ECO for setup and
 hold, signed off;
-the complex's floorplan, placement and balanced clock tree; the
+the complex's floorplan and placement; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at e296bb4 exited 0 in
-about 43 minutes on a loaded machine, above the 20-minute aim; the grid
-change after it was checked by `make complex-global complex-check` and an
-early sign-off run).
+coverage (a clean-checkout run of `.ci/run` at 721ebcf exited 0 in
+1,602 s with an empty HOME, beside the complex's route stages,
+above the 20-minute aim).
 
-Open (each is a row of signoff/pending): the complex's routing (M6 in
-the spine and strip, clock nets detoured by the congestion), and with it its GDS, timing, power, IR, DRC and LVS;
+Open (each is a row of signoff/pending): the complex's routing (M6
+layer assignment next to the tiles' pin edges, a detailed route that has
+not converged), its clock spread (105.2 ps at SS), and with them its GDS,
+timing, power, IR, DRC and LVS;
 flat timing of both levels on their sign-off views; the single-link
 deflection limit of the livelock argument (review 3.1).
 
