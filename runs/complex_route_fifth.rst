@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. complex_route_fifth.rst   Long y links out of the spine; complex routed
+.. complex_route_fifth.rst   Long y links out of the spine; route begun
 .. ------------------------------------------------------------------
 
 ===============================================
@@ -7,9 +7,10 @@ Network complex: long y links out of the spine
 ===============================================
 
 This record follows runs/complex_route_fourth.rst. The complex was
-rebuilt from synthesis by the committed flow in ``build/complex``; the
-trial routes named below ran on a second build folder of the same
-floorplan commits, as diagnostic runs.
+rebuilt from synthesis by the committed flow in ``build/complex``. The
+trial routes and the first clock tree below ran on a second build folder
+while commit 721ebcf was prepared, as diagnostic runs; the layout with the
+whole south link in the strip was not committed.
 
 The spine
 ---------
@@ -27,13 +28,13 @@ where the ``z_near`` via stacks land.
 Trial global routes of the placed design (``make complex-congestion``, ten
 rounds) gave:
 
-==========================================  ========  ===========================
+==========================================  ========  ==============================
 Placed design                               Overflow  Routing cells with 2D overflow
-==========================================  ========  ===========================
-e296bb4, both links in spine and strip        20,175                          547
-north link in the margin, south in strip       9,309                          298
-south link split by bit, strip and spine      10,610                           12
-==========================================  ========  ===========================
+==========================================  ========  ==============================
+e296bb4, both links in spine and strip        20,175                             547
+north link in the margin, south in strip       9,309                             298
+south link split by bit, strip and spine      10,610                              12
+==========================================  ========  ==============================
 
 With the whole south link in the strip, M6 over the queue pairs (the only
 layer on which east-west wires cross a macro) carried about 437 wires at
