@@ -88,11 +88,11 @@ The clock spread is over its 100 ps limit. The top's registers arrive from
 ``flow/complex/clock_balance.tcl`` stops after four rounds and its last
 round still moved nine branches, but a diagnostic tree with eight rounds
 (same placed database, 3 threads) settled in its seventh round and spread
-109.2 ps, so the cap is not the cause. Its skew report names the last
-stage of a reset chain (``core_reset.target[3].stage_n[1]``, 610.9 ps late
-latency) as the latest source. The chains kept since review case 3.10
-put single registers beside their targets, away from the leaf nets of the
-tree; on the diagnostic build before that change the spread was 78.1 ps.
+109.2 ps, so the cap is not the cause. The latest sinks are the control
+registers of tile 3's queue (read and write pointers, ``ram_count``) at the
+east end of the strip; on the diagnostic build of the floorplan before the
+scan and reset changes the spread was 78.1 ps. The cause was not found in
+this session.
 
 The global route stage
 ----------------------

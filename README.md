@@ -50,7 +50,7 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: the tree spreads 105.2 ps at SS and 114.4 ps at FF in the clock tree stage (placement parasitics; the latest sinks include the lone last stages of the reset chains now kept beside their targets; a diagnostic tree with twice the branch-rerouting rounds spread 109.2 ps) and 113.5 ps on global-route parasitics after routed repair; setup -59.7 ps after the tree, -76.9 ps and hold -42.1 ps at FF on global-route parasitics; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fifth.rst, runs/flat_timing_first.rst |
+| Complex skew and timing | 100 ps, met | not met: the tree spreads 105.2 ps at SS and 114.4 ps at FF in the clock tree stage (placement parasitics; the latest sinks are the control registers of tile 3's queue at the east end, cause not yet found; a diagnostic tree with twice the branch-rerouting rounds spread 109.2 ps) and 113.5 ps on global-route parasitics after routed repair; setup -59.7 ps after the tree, -76.9 ps and hold -42.1 ps at FF on global-route parasitics; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fifth.rst, runs/flat_timing_first.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
