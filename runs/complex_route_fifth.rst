@@ -135,6 +135,7 @@ Round       Markers      Minutes
 ==========  ===========  =======
 0           33,358       36
 1           3,678        36
+2           2,731        11
 ==========  ===========  =======
 
 The later rounds had not ended when this record was written, so there is

@@ -41,4 +41,4 @@ complex_place_v3,network_complex,placement,721ebcf,15.5,0,,,,,,make complex-plac
 complex_cts_v3,network_complex,cts,721ebcf,-59.7,-5050.0,-3.5,,,5173.5,39609,clock tree stage; spread 105.2 ps SS and 114.4 ps FF on placement parasitics (top sinks 488.6 to 562.4 ps at SS)
 complex_grt_v3,network_complex,global_route,31df1d1,-76.9,-691.2,-42.1,10852,,5220.0,39634,10 rounds then routed repair with three rounds per incremental route; M6 10819; before repair -138.7 ps and spread 131.7 ps on global-route parasitics; after repair spread 113.5 ps
 complex_cts_rounds8,network_complex,cts,31df1d1,-60.5,-5012.5,-2.9,,,5111.6,39093,diagnostic: clock tree stage on the placed database of 721ebcf with eight branch-rerouting rounds in clock_balance.tcl (settled in round 7); spread 109.2 ps SS and 116.7 ps FF; not committed
-complex_route_v3,network_complex,detailed_route,86800d7,,,,,3678,,,make complex-route at 12 threads on the global route stage of 31df1d1 with the M8 guides removed and the corner pin moved; 33358 markers after round 0 and 3678 after round 1; later rounds not finished when recorded
+complex_route_v3,network_complex,detailed_route,86800d7,,,,,2731,,,make complex-route at 12 threads on the global route stage of 31df1d1 with the M8 guides removed and the corner pin moved; 33358 markers after round 0, 3678 after round 1 and 2731 after round 2; later rounds not finished when recorded

@@ -27,7 +27,7 @@ on their row's outer edge and the reset chains kept (review cases 3.8 to
 spreads 105.2 ps at SS, over the 100 ps limit, and its global route stage
 ends at 10,852 overflow on M6 in the rows next to the tiles' pin edges
 (runs/complex_route_fifth.rst). A detailed route of that database was
-started; it left 3,678 markers after its second round and had not
+started; it left 2,731 markers after its third round and had not
 ended when these figures were written, so the
 complex has no GDS or sign-off yet.
 
