@@ -132,6 +132,15 @@ detailed_placement
 # 450 to 900 ps against 500 to 650 for the free ones. The gates are
 # built as plain sinks instead, and clock_balance.tcl moves each one up
 # the tree by its own delay.
+#
+# The builder's obstruction-aware mode moved every H-tree buffer off the
+# tiles into the middle channel (x 312 to 340 um, some below the die), so
+# that the leaves at both ends of the strip hung on wires of about 300 um
+# with two long-wire repeaters, and the top's registers there arrived up to
+# 50 ps after the rest (spread 105.3 ps at SS, 114.8 ps at FF). Without it
+# the buffers stand at the H-tree's own points, detailed placement takes
+# those over a tile to the nearest row, and the same balance gave 77.5 ps
+# at SS and 72.7 ps at FF on the placed database of 721ebcf.
 repair_clock_inverters
 
 clock_tree_synthesis \
@@ -139,6 +148,7 @@ clock_tree_synthesis \
   -buf_list  BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -no_insertion_delay \
+  -no_obstruction_aware \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
