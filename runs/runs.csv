@@ -42,3 +42,6 @@ complex_cts_v3,network_complex,cts,721ebcf,-59.7,-5050.0,-3.5,,,5173.5,39609,clo
 complex_grt_v3,network_complex,global_route,31df1d1,-76.9,-691.2,-42.1,10852,,5220.0,39634,10 rounds then routed repair with three rounds per incremental route; M6 10819; before repair -138.7 ps and spread 131.7 ps on global-route parasitics; after repair spread 113.5 ps
 complex_cts_rounds8,network_complex,cts,31df1d1,-60.5,-5012.5,-2.9,,,5111.6,39093,diagnostic: clock tree stage on the placed database of 721ebcf with eight branch-rerouting rounds in clock_balance.tcl (settled in round 7); spread 109.2 ps SS and 116.7 ps FF; not committed
 complex_route_v3,network_complex,detailed_route,86800d7,,,,,2731,,,make complex-route at 12 threads on the global route stage of 31df1d1 with the M8 guides removed and the corner pin moved; 33358 markers after round 0, 3678 after round 1 and 2731 after round 2; later rounds not finished when recorded
+complex_tree_obstruction,network_complex,cts,969cdec,-86.5,-1623.8,-112.3,,,4466.2,32681,diagnostic: tree and balance of flow/complex/cts.tcl on the placed database of 721ebcf at 3 threads before timing repair; obstruction-aware H-tree with every buffer in the middle channel; spread 105.3 ps SS and 114.8 ps FF; not committed
+complex_tree_open,network_complex,cts,c5aa857,-74.8,-906.6,-74.9,,,4508.9,32738,diagnostic: the same tree and balance with -no_obstruction_aware; spread 77.5 ps SS and 72.7 ps FF; top sinks 486.0 to 512.0 ps at SS before timing repair
+complex_cts_v4,network_complex,cts,c5aa857,-45.5,-290.0,-2.2,,,5092.3,38454,make complex-grt COMPLEX_THREADS=3 on the placed database of 721ebcf in a second build folder; clock tree stage without the obstruction-aware mode; spread 78.0 ps SS and 72.8 ps FF on placement parasitics (top sinks 483.8 to 510.5 ps at SS)
