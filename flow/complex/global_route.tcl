@@ -69,6 +69,32 @@ global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_timing.rpt
 
+# Hold on routed parasitics. The clock tree stage repairs hold on
+# placement parasitics, and the route then left port inputs of the
+# network interface and the links 40 to 60 ps short at FF, into registers
+# whose clock arrives after the mean arrival that the port budgets count
+# from (global route stage of 31df1d1). The kit's hold buffers are freed
+# for this repair alone, as in the clock tree stage.
+estimate_parasitics -global_routing
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*xp67_ASAP7_75t_*}
+
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_hold.rpt
+
+# Setup repair removes buffers, the long-wire ones of the first repair
+# among them: on the clock tree of c5aa857 it left the north link's
+# repeaters in the margin 190 um apart, and 42 inputs up to 197 ps over
+# the 320 ps slew limit. Slew and capacitance are mended last.
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_slew.rpt
+
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -99,10 +99,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------
 # Tiles
 # ------------------------------------------------------------------
-# The core straps keep the rows' 1.08 um halo from each tile, or an M6
-# strap runs right over the north tiles' edge, where the z_near via stacks
-# must land.
-define_pdn_grid -macro -name tile -cells router_tile -grid_over_boundary -halo {1.08 1.08 1.08 1.08}
+# The core straps keep a halo from each tile, or an M6 strap runs right
+# over the north tiles' edge, where the z_near via stacks must land. The
+# halo is half a row short of the rows' 1.08 um: at 1.08 the M5 straps
+# ended on the VDD rail along the top of the strip's last row, got no via
+# there and were trimmed back to the M6 strap below, which left that rail
+# and the 142 cells on it unconnected (PSM-0069 on the placed database of
+# 721ebcf, and in the final stage of its route). At 0.945 um both nets
+# pass check_power_grid on the same placement.
+define_pdn_grid -macro -name tile -cells router_tile -grid_over_boundary -halo {0.945 0.945 0.945 0.945}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------
