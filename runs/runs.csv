@@ -46,3 +46,5 @@ complex_tree_obstruction,network_complex,cts,969cdec,-86.5,-1623.8,-112.3,,,4466
 complex_tree_open,network_complex,cts,c5aa857,-74.8,-906.6,-74.9,,,4508.9,32738,diagnostic: the same tree and balance with -no_obstruction_aware; spread 77.5 ps SS and 72.7 ps FF; top sinks 486.0 to 512.0 ps at SS before timing repair
 complex_cts_v4,network_complex,cts,c5aa857,-45.5,-290.0,-2.2,,,5092.3,38454,make complex-grt COMPLEX_THREADS=3 on the placed database of 721ebcf in a second build folder; clock tree stage without the obstruction-aware mode; spread 78.0 ps SS and 72.8 ps FF on placement parasitics (top sinks 483.8 to 510.5 ps at SS)
 complex_grt_v4,network_complex,global_route,c5aa857,-34.2,-75.9,3.6,9672,,5234.3,39367,make complex-grt COMPLEX_THREADS=12 in the second build folder with hold repair and a last repair_design on global-route parasitics (global_route.tcl of this commit's successor); M6 9666; before repair -99.9 ps and spread 123.1 ps; after repair spread 106.0 ps on global-route parasitics and 9 slew misses; the first try without the last repair_design left 42 slew misses up to 197 ps
+complex_final_v3,network_complex,final,969cdec,-87.4,-3929.7,-59.4,,97,5220.0,39634,make complex-final on the detailed route of 86800d7 (16 rounds; 97 markers left; 2 h 33 min at 12 threads; peak 25.6 GB) with finish.tcl and the GDS rule of the next commit; the make run held the clock tree and global route stages old (-o) since their scripts had changed; extracted; spread 149.3 ps SS and 140.5 ps FF; VDD of the strip's top row unconnected (PSM-0069)
+complex_eco_v3,network_complex,eco,uncommitted,-70.9,,-51.8,,,,,diagnostic: flow/complex/eco.tcl of the next commit run by hand on the same route; 739 cells swapped (682 faster for setup in the first round); hold at FF unchanged at the ports

@@ -212,9 +212,18 @@ $(COMPLEX_BUILD)/5_2_route.inputs.sha: $(COMPLEX_BUILD)/5_1_grt.odb FORCE
 $(COMPLEX_BUILD)/5_2_route.odb: $(COMPLEX_BUILD)/5_2_route.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/detail_route.tcl || { rm -f $@; exit 1; }
 
+# threshold swaps on the extracted route
+$(COMPLEX_BUILD)/5_3_eco.inputs.sha: $(COMPLEX_BUILD)/5_2_route.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_2_route.odb $(COMPLEX_DIR)/extract.tcl $(COMPLEX_DIR)/eco.tcl $(COMPLEX_SDC)
+
+$(COMPLEX_BUILD)/5_3_eco.odb: $(COMPLEX_BUILD)/5_3_eco.inputs.sha
+	mkdir -p $(COMPLEX_BUILD)/logs && env $(COMPLEX_ROUTE_ENV) openroad -exit -no_init -threads $(COMPLEX_THREADS) \
+	  -log $(COMPLEX_BUILD)/logs/5_3_extract.log $(COMPLEX_DIR)/extract.tcl || { rm -f $@; exit 1; }
+	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/eco.tcl || { rm -f $@; exit 1; }
+
 # fill and final views
-$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_2_route.odb FORCE
-	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_2_route.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC)
+$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_3_eco.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_3_eco.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/6_final.odb: $(COMPLEX_BUILD)/6_final.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/finish.tcl || { rm -f $@; exit 1; }
@@ -242,11 +251,11 @@ $(COMPLEX_BUILD)/6_final.gds: $(COMPLEX_BUILD)/6_final.odb $(COMPLEX_TILE_GDS)
 	  -rd in_files="$(COMPLEX_GDS_IN)" \
 	  -rd seal_file= \
 	  -rd layer_map= \
-	  -rd out_file=$@.part \
+	  -rd out_file=$(basename $@).part.gds \
 	  -rd tech_file=$(COMPLEX_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(COMPLEX_BUILD)/logs/6_gds.log 2>&1 \
-	  || { cat $(COMPLEX_BUILD)/logs/6_gds.log; rm -f $@.part; exit 1; }
-	mv $@.part $@
+	  || { cat $(COMPLEX_BUILD)/logs/6_gds.log; rm -f $(basename $@).part.gds; exit 1; }
+	mv $(basename $@).part.gds $@
 
 # routed picture
 $(COMPLEX_ROOT)/runs/complex_routed.png: $(COMPLEX_BUILD)/6_final.gds
@@ -274,7 +283,7 @@ $(COMPLEX_ROOT)/runs/complex_placed.png: $(COMPLEX_BUILD)/3_3_detail.odb $(COMPL
 # ------------------------------------------------------------------
 .PHONY: complex-views complex-synth complex-floorplan complex-global complex-place \
         complex-check complex-congestion complex-picture complex-bumps complex-clean \
-        complex-cts complex-grt complex-route complex-final complex-routed-picture FORCE
+        complex-cts complex-grt complex-route complex-eco complex-final complex-routed-picture FORCE
 
 complex-views:     $(COMPLEX_PLACED_VIEWS)/router_tile.lef $(COMPLEX_VIEWS)/router_tile.lef
 complex-synth:     $(COMPLEX_BUILD)/1_synth.odb
@@ -286,6 +295,7 @@ complex-bumps:     $(COMPLEX_DIR)/bump_sources.toml
 complex-cts:       $(COMPLEX_BUILD)/4_cts.odb
 complex-grt:       $(COMPLEX_BUILD)/5_1_grt.odb
 complex-route:     $(COMPLEX_BUILD)/5_2_route.odb
+complex-eco:       $(COMPLEX_BUILD)/5_3_eco.odb
 complex-final:     $(COMPLEX_BUILD)/6_final.gds
 complex-routed-picture: $(COMPLEX_ROOT)/runs/complex_routed.png
 
