@@ -48,3 +48,4 @@ complex_cts_v4,network_complex,cts,c5aa857,-45.5,-290.0,-2.2,,,5092.3,38454,make
 complex_grt_v4,network_complex,global_route,c5aa857,-34.2,-75.9,3.6,9672,,5234.3,39367,make complex-grt COMPLEX_THREADS=12 in the second build folder with hold repair and a last repair_design on global-route parasitics (global_route.tcl of this commit's successor); M6 9666; before repair -99.9 ps and spread 123.1 ps; after repair spread 106.0 ps on global-route parasitics and 9 slew misses; the first try without the last repair_design left 42 slew misses up to 197 ps
 complex_final_v3,network_complex,final,969cdec,-87.4,-3929.7,-59.4,,97,5220.0,39634,make complex-final on the detailed route of 86800d7 (16 rounds; 97 markers left; 2 h 33 min at 12 threads; peak 25.6 GB) with finish.tcl and the GDS rule of the next commit; the make run held the clock tree and global route stages old (-o) since their scripts had changed; extracted; spread 149.3 ps SS and 140.5 ps FF; VDD of the strip's top row unconnected (PSM-0069)
 complex_eco_v3,network_complex,eco,uncommitted,-70.9,,-51.8,,,,,diagnostic: flow/complex/eco.tcl of the next commit run by hand on the same route; 739 cells swapped (682 faster for setup in the first round); hold at FF unchanged at the ports
+complex_signoff_v3,network_complex,signoff,3ca5b15,-87.4,,-50.4,,97,5220.1,,signoff --only timing and --only placement,macros,grid,routing,antenna,structure,crossings on the final database of complex_final_v3; open: slack electrical clocks grid routing; pass: the rest run

@@ -14,22 +14,27 @@ in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The tile's figures come from commit
-e296bb4 and the complex's from commits 721ebcf, 31df1d1 and 86800d7, unless a row
+e296bb4 and the complex's from commits 721ebcf (placement), 31df1d1 and
+86800d7 (first route), c5aa857 and e92a99e (second build) and 3ca5b15
+(final stage, ECO script and sign-off of the first route), unless a row
 names another run. The router tile is routed to GDS and signed off:
-rebuilt by `make tile-final` on an empty build folder with its `z_near`
-inputs and outputs interleaved bit by bit (review case 3.7), its full
+rebuilt by `make tile-final` on an empty build folder, its full
 `signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`, commit
-e296bb4; runs/complex_route_fourth.rst). The complex was rebuilt from
-synthesis with the north row's long y link in a taller north margin, the
-south row's split between the strip and the spine, the tiles' scan ports
-on their row's outer edge and the reset chains kept (review cases 3.8 to
-3.10). Its placement meets setup on placement parasitics, its clock tree
-spreads 105.2 ps at SS, over the 100 ps limit, and its global route stage
-ends at 10,852 overflow on M6 in the rows next to the tiles' pin edges
-(runs/complex_route_fifth.rst). A detailed route of that database was
-started; it left 2,731 markers after its third round and had not
-ended when these figures were written, so the
-complex has no GDS or sign-off yet.
+e296bb4; runs/complex_route_fourth.rst). The complex now has a routed
+database and a GDS (runs/complex_route_sixth.rst): its first detailed
+route ended with 97 router markers, and sign-off's timing and layout
+checks on it pass parasitics, corners, sdc, constrained, exceptions,
+structure, crossings, placement and macros, and fail slack (setup -87.4
+ps, hold -50.4 ps at FF), electrical, clocks, grid and routing. Its clock
+tree's late ends came from the tree builder's obstruction-aware mode,
+which put every H-tree buffer in the middle channel; without it the tree
+spreads 78.0 ps at SS (c5aa857). Its grid left the strip's top VDD rail
+unconnected, fixed in power.tcl at e92a99e after both routed builds were
+made. A second build with the new tree and the hold repair of the global
+route stage (setup -34.2 ps, hold +3.6 ps at FF on global-route
+parasitics) was being routed when these figures were written.
+
+![Routed network complex, first route](runs/complex_routed.png)
 
 The RTL is frozen at commit 4a8ce26, the RTL of every run above. From
 then on an RTL change names its reason (a report, a review case or a
@@ -50,7 +55,7 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: the tree spreads 105.2 ps at SS and 114.4 ps at FF in the clock tree stage (placement parasitics; the latest sinks are the control registers of tile 3's queue at the east end, cause not yet found; a diagnostic tree with twice the branch-rerouting rounds spread 109.2 ps) and 113.5 ps on global-route parasitics after routed repair; setup -59.7 ps after the tree, -76.9 ps and hold -42.1 ps at FF on global-route parasitics; flat timing of the first tree -360 ps setup, -329 ps hold at SS | runs/complex_route_fifth.rst, runs/flat_timing_first.rst |
+| Complex skew and timing | 100 ps, met | not met: first routed database (sign-off, extracted) setup -87.4 ps at SS, hold -50.4 ps at FF, spread 149.3 ps at SS; second build (new tree) spread 78.0 ps at SS on placement parasitics and 106.0 ps on global-route parasitics, setup -34.2 ps and hold +3.6 ps at FF on global-route parasitics | runs/complex_route_sixth.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
@@ -58,7 +63,7 @@ below.
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
 | Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) | `check-ir`, runs/complex_route_fourth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow | 10,852 overflow after 10 rounds of the global route stage, 10,819 on M6 in the rows next to the tiles' pin edges, where the layer assignment leaves M2 and M4 about half empty (was 22,209 at e296bb4); detailed route started, not converged | runs/complex_route_fifth.rst |
+| Complex routing | no overflow, clean | first route: 10,852 overflow at global route, 97 router markers after 16 rounds, sign-off routing open; second build 9,672 overflow (M6 9,666), detailed route in progress | runs/complex_route_sixth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -74,12 +79,12 @@ coverage (a clean-checkout run of `.ci/run` at 721ebcf exited 0 in
 1,602 s with an empty HOME, beside the complex's route stages,
 above the 20-minute aim).
 
-Open (each is a row of signoff/pending): the complex's routing (M6
-layer assignment next to the tiles' pin edges, a detailed route that has
-not converged), its clock spread (105.2 ps at SS), and with them its GDS,
-timing, power, IR, DRC and LVS;
-flat timing of both levels on their sign-off views; the single-link
-deflection limit of the livelock argument (review 3.1).
+Open (each is a row of signoff/pending): the complex's timing, clock
+slew and port skew, slew limits, grid (rebuild from the floorplan with the
+new halo), routing markers, and its power, IR, DRC, LVS, equivalence and
+gate-level runs, which were not run in this pass; flat timing and skew of
+both levels on their sign-off views; the single-link deflection limit of
+the livelock argument (review 3.1).
 
 ## Tools
 
@@ -104,7 +109,7 @@ The project needs these tools, installed on the machine:
 | `make tile-place` | the tile from RTL to detailed placement in `build/tile/` |
 | `make complex-place` | the complex from RTL to detailed placement in `build/complex/` |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final` | the tile's clock tree, global route, detailed route, flavour-swap ECO, fill, views and GDS |
-| `make complex-cts`, `complex-grt` | the complex's clock tree and global route |
+| `make complex-cts`, `complex-grt`, `complex-route`, `complex-eco`, `complex-final` | the complex's clock tree, global route, detailed route, flavour-swap ECO, fill, views and GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
 | `make check-scan-tile`, `check-reset`, `check-flat-timing`, `check-skew`, `check-slvt`, `check-utilization`, `check-power`, `check-ir` | the project's own checks of what sign-off does not measure |
 
