@@ -199,3 +199,14 @@ The second build's detailed route
 route stage left 29,443 markers after round 0 (33,358 for the first),
 3,226 after round 1 and 61 by its later rounds, and had not ended when
 this record was written.
+
+A weakness of the tile's ECO
+----------------------------
+
+Path slacks in these OpenROAD sessions are in ps, the Liberty's unit
+(``find_timing_paths`` returned -60.82 for a 60.8 ps hold miss). The
+tile's ``flow/tile/eco.tcl`` compares them with 0.005 and 0.003, so the
+5 ps and 3 ps margins that its comments name are 5 and 3 fs. The tile
+still passes sign-off (run ``router_tile.pins``), with setup +2.1 ps and
+hold +0.96 ps; its script is left as it is until the tile's next rebuild.
+The complex's ECO stage states its margins in ps.
