@@ -192,13 +192,75 @@ passes (channels 11.928 to 11.976 um, spine 11.868 um, outline 641.358 x
 ``check-scan-complex`` and ``check-reset-complex`` pass on its final
 netlist. Flat timing and skew were not run.
 
-The second build's detailed route
----------------------------------
+The second build's route and final stage
+----------------------------------------
 
 ``make complex-route COMPLEX_THREADS=12`` on the second build's global
-route stage left 29,443 markers after round 0 (33,358 for the first),
-3,226 after round 1 and 61 by its later rounds, and had not ended when
-this record was written.
+route stage ran 16 rounds in 2 h 8 min (peak 24.2 GB): 29,443 markers after
+round 0, 3,226 after round 1, 280 after round 3 and 61 at the end (39
+shorts, 17 spacing, 5 end-of-line; 60 of them touch a tile). ``make
+complex-final`` then ran the ECO stage and the final stage (the power stage
+was held as built with make's ``-o``, since power.tcl had changed after it):
+
+.. code-block:: text
+
+   eco start: setup -92.0 ps at SS, hold -19.7 ps at FF, -2.7 ps at SS
+   eco setup round 1: 865 cells swapped, setup -80.9 ps at SS
+   eco hold round 1: 20 buffers slowed, hold -19.7 ps at FF
+   stage final      wns   -80.9 tns    -258.1 hold_fast  -19.7 hold_slow   -2.7 spread 131.5
+
+Setup came out 58 ps worse than on global-route parasitics, hold 23 ps
+worse at FF. The spread is 131.5 ps at SS and 93.7 ps at FF once
+extracted, against 149.3 and 140.5 ps for the first route: the balance is
+made on placement estimates, and the routed clock nets run longer. The
+total negative slack fell from -3,929.7 to -258.1 ps. The grid check fails
+on the same rail as the first build's.
+
+Sign-off of the second build
+----------------------------
+
+The same two partial runs on the second build's final database and GDS
+(``-D database=../complex-v4/6_final``; the synthesized netlist and the
+tile's views are the same files as the first build's), at 7 and 6 cores:
+out ``build/signoff/network_complex.v4-timing`` (47 minutes) and
+``build/signoff/network_complex.v4-layout`` (26 minutes).
+
+===========  ======  ==========================================================
+Check        Result  What failed
+===========  ======  ==========================================================
+parasitics   pass
+corners      pass
+sdc          pass
+constrained  pass
+exceptions   pass
+structure    pass
+crossings    pass
+placement    pass
+slack        open    setup -80.9 ps at SS (10 endpoints, the south row's long y
+                     link from tile 0 to tile 3); hold -19.7 ps at FF (250
+                     endpoints, tiles' ring outputs into the ring master) and
+                     -2.7 ps at SS (one scan hop of the reset chains)
+electrical   open    416 slew misses at SS, worst 531 ps, at the long y links'
+                     repeaters; one capacitance miss (26.4 fF against 23.04)
+clocks       open    clock slew 177 ps at TT (126 pins, the ring reset chains)
+grid         open    1,008 VDD pins and shapes cut off (the strip's top row)
+routing      open    10 rule groups, at tile 0's west and tile 3's east edge,
+                     where the x links run between the tile and the die edge
+===========  ======  ==========================================================
+
+Flat timing (``make check-flat-timing`` on that run's netlist and
+parasitics and the tile's sign-off run, 4 threads) fails: the long y links
+miss setup at SS by 266.0 ps from tile 0 to tile 3, 175.6 ps back, 100.8
+ps from tile 4 to tile 7 and 80.3 ps back, since the path inside each tile
+adds to the top's wire; hold misses by 21.1 ps at FF on tile 6's near link
+into tile 7 and by up to 15.3 ps on three others, and by 2.7 ps at SS.
+``check-skew`` then fails too: ``core_clk`` spreads 114.0 ps at SS and
+87.0 ps at FF across the complex with the tiles' own trees, ``ring_clk``
+127.4 and 164.2 ps; each tile spreads within its 80 ps.
+
+The long y links are the next cause to take up: their repeaters, moved into
+the margin and the strip after repair, stand up to 190 um apart, which
+gives the slew misses and the setup misses above.
 
 A weakness of the tile's ECO
 ----------------------------

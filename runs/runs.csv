@@ -49,3 +49,7 @@ complex_grt_v4,network_complex,global_route,c5aa857,-34.2,-75.9,3.6,9672,,5234.3
 complex_final_v3,network_complex,final,969cdec,-87.4,-3929.7,-59.4,,97,5220.0,39634,make complex-final on the detailed route of 86800d7 (16 rounds; 97 markers left; 2 h 33 min at 12 threads; peak 25.6 GB) with finish.tcl and the GDS rule of the next commit; the make run held the clock tree and global route stages old (-o) since their scripts had changed; extracted; spread 149.3 ps SS and 140.5 ps FF; VDD of the strip's top row unconnected (PSM-0069)
 complex_eco_v3,network_complex,eco,uncommitted,-70.9,,-51.8,,,,,diagnostic: flow/complex/eco.tcl of the next commit run by hand on the same route; 739 cells swapped (682 faster for setup in the first round); hold at FF unchanged at the ports
 complex_signoff_v3,network_complex,signoff,3ca5b15,-87.4,,-50.4,,97,5220.1,,signoff --only timing and --only placement,macros,grid,routing,antenna,structure,crossings on the final database of complex_final_v3; open: slack electrical clocks grid routing; pass: the rest run
+complex_route_v4,network_complex,detailed_route,e92a99e,,,,,61,,,make complex-route COMPLEX_THREADS=12 in the second build on its global route stage; 29443 markers after round 0 and 3226 after round 1; 61 after 16 rounds (39 shorts 17 spacing 5 end-of-line; 60 touch a tile); 2 h 8 min; peak 24.2 GB
+complex_final_v4,network_complex,final,f4bcd34,-80.9,-258.1,-19.7,,61,5234.3,39367,make complex-final in the second build (power stage held old with -o since power.tcl changed after it was built); ECO stage from -92.0 ps setup and -19.7 ps hold at FF with 899 swaps; extracted spread 131.5 ps SS and 93.7 ps FF; same VDD rail unconnected (PSM-0069)
+complex_signoff_v4,network_complex,signoff,f4bcd34,-80.9,,-19.7,,61,5234.3,,signoff --only timing and --only placement,grid,routing,structure,crossings on the final database of complex_final_v4; open: slack electrical clocks grid routing; pass: the rest run
+complex_flat_v4,network_complex,flat_timing,f4bcd34,-266.0,,-21.1,,,,,make check-flat-timing on the sign-off views of complex_signoff_v4 and router_tile; long y links tile 0 to tile 3 -266.0 ps at SS; check-skew core_clk 114.0 ps SS and 87.0 ps FF; ring_clk 127.4 and 164.2 ps

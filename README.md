@@ -16,25 +16,26 @@ in `doc/design_review.rst`.
 The design is **not signed off**. The tile's figures come from commit
 e296bb4 and the complex's from commits 721ebcf (placement), 31df1d1 and
 86800d7 (first route), c5aa857 and e92a99e (second build) and 3ca5b15
-(final stage, ECO script and sign-off of the first route), unless a row
+(final stage, ECO script and sign-off of the first route) and f4bcd34
+(final stage and sign-off of the second build), unless a row
 names another run. The router tile is routed to GDS and signed off:
 rebuilt by `make tile-final` on an empty build folder, its full
 `signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`, commit
-e296bb4; runs/complex_route_fourth.rst). The complex now has a routed
-database and a GDS (runs/complex_route_sixth.rst): its first detailed
-route ended with 97 router markers, and sign-off's timing and layout
-checks on it pass parasitics, corners, sdc, constrained, exceptions,
-structure, crossings, placement and macros, and fail slack (setup -87.4
-ps, hold -50.4 ps at FF), electrical, clocks, grid and routing. Its clock
-tree's late ends came from the tree builder's obstruction-aware mode,
-which put every H-tree buffer in the middle channel; without it the tree
-spreads 78.0 ps at SS (c5aa857). Its grid left the strip's top VDD rail
-unconnected, fixed in power.tcl at e92a99e after both routed builds were
-made. A second build with the new tree and the hold repair of the global
-route stage (setup -34.2 ps, hold +3.6 ps at FF on global-route
-parasitics) was being routed when these figures were written.
+e296bb4; runs/complex_route_fourth.rst). The complex now has two routed databases and GDS files
+(runs/complex_route_sixth.rst). The second build, with the clock tree of
+c5aa857 and the global route stage of e92a99e, ended its detailed route
+with 61 markers and its ECO and final stages at setup -80.9 ps (only the
+south row's long y link misses) and hold -19.7 ps at FF. Sign-off's timing
+and layout checks on it pass parasitics, corners, sdc, constrained,
+exceptions, structure, crossings and placement, and leave slack,
+electrical (slew on the long y links), clocks (clock slew of the ring
+reset chains), grid and routing open. Flat timing misses setup by 266 ps
+on the long y links, and skew is 114.0 ps at SS. The grid of both builds
+leaves the strip's top VDD rail unconnected; power.tcl fixes it since
+e92a99e, after both were built. The earlier tree's late ends came from
+the tree builder's obstruction-aware mode (fixed in c5aa857).
 
-![Routed network complex, first route](runs/complex_routed.png)
+![Routed network complex, second build](runs/complex_routed_second.png)
 
 The RTL is frozen at commit 4a8ce26, the RTL of every run above. From
 then on an RTL change names its reason (a report, a review case or a
@@ -55,7 +56,7 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: first routed database (sign-off, extracted) setup -87.4 ps at SS, hold -50.4 ps at FF, spread 149.3 ps at SS; second build (new tree) spread 78.0 ps at SS on placement parasitics and 106.0 ps on global-route parasitics, setup -34.2 ps and hold +3.6 ps at FF on global-route parasitics | runs/complex_route_sixth.rst |
+| Complex skew and timing | 100 ps, met | not met: second build, sign-off: setup -80.9 ps at SS, hold -19.7 ps at FF; flat timing -266.0 ps setup on the long y links; core_clk spread 114.0 ps at SS, 87.0 ps at FF (`check-skew`); first build setup -87.4 ps, hold -50.4 ps | runs/complex_route_sixth.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
@@ -63,7 +64,7 @@ below.
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
 | Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) | `check-ir`, runs/complex_route_fourth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow, clean | first route: 10,852 overflow at global route, 97 router markers after 16 rounds, sign-off routing open; second build 9,672 overflow (M6 9,666), detailed route in progress | runs/complex_route_sixth.rst |
+| Complex routing | no overflow, clean | second build: 9,672 overflow at global route (M6), 61 router markers, 10 failing rule groups at sign-off; first build 97 markers | runs/complex_route_sixth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -79,8 +80,8 @@ coverage (a clean-checkout run of `.ci/run` at 721ebcf exited 0 in
 1,602 s with an empty HOME, beside the complex's route stages,
 above the 20-minute aim).
 
-Open (each is a row of signoff/pending): the complex's timing, clock
-slew and port skew, slew limits, grid (rebuild from the floorplan with the
+Open (each is a row of signoff/pending): the complex's timing (the long y
+links first), clock slew, skew, slew limits, grid (rebuild from the floorplan with the
 new halo), routing markers, and its power, IR, DRC, LVS, equivalence and
 gate-level runs, which were not run in this pass; flat timing and skew of
 both levels on their sign-off views; the single-link deflection limit of
