@@ -200,7 +200,7 @@ $(COMPLEX_BUILD)/4_cts.odb: $(COMPLEX_BUILD)/4_cts.inputs.sha
 # global route
 $(COMPLEX_BUILD)/5_1_grt.inputs.sha: $(COMPLEX_BUILD)/4_cts.odb FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/4_cts.odb $(COMPLEX_DIR)/global_route.tcl $(COMPLEX_DIR)/route_layers.tcl \
-	  $(COMPLEX_REPORT) $(COMPLEX_SDC)
+	  $(COMPLEX_DIR)/clock_leaves.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/5_1_grt.odb: $(COMPLEX_BUILD)/5_1_grt.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/global_route.tcl || { rm -f $@; exit 1; }

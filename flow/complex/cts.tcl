@@ -169,7 +169,7 @@ report_stage tree
 # ------------------------------------------------------------------
 # Setup and hold
 # ------------------------------------------------------------------
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # The kit's hold buffers (HB*xp67) fall under the *xp* bar above. They
 # are freed for hold repair alone: with plain buffers of about 12 ps at

@@ -14,6 +14,15 @@ set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* ICG*}
 
+# ------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------
+# Leaf nets of the register ring's flops are split into local groups
+# (clock_leaves.tcl), and the new buffers legalized, before the route.
+source $::env(COMPLEX_DIR)/clock_leaves.tcl
+detailed_placement -max_displacement {80 40}
+global_connect
+
 source $::env(COMPLEX_DIR)/route_layers.tcl
 
 # ------------------------------------------------------------------
@@ -51,6 +60,14 @@ report_stage routed
 # ------------------------------------------------------------------
 # Repair on routed parasitics
 # ------------------------------------------------------------------
+# Wires are split at 70 um, as in the repair stage (repair.tcl), on
+# placement estimates. On global-route parasitics each repeater reroutes
+# its nets at once, and the split of the routed wires had run 70 minutes
+# without end when it was stopped. Slew and capacitance are then mended on
+# global-route parasitics.
+estimate_parasitics -placement
+repair_design -max_wire_length 70
+estimate_parasitics -global_routing
 repair_design
 
 # An incremental route without -congestion_iterations runs up to 50
@@ -63,7 +80,8 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+# Buffer removal took out long-wire repeaters and left slew misses.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
@@ -74,10 +92,14 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # network interface and the links 40 to 60 ps short at FF, into registers
 # whose clock arrives after the mean arrival that the port budgets count
 # from (global route stage of 31df1d1). The kit's hold buffers are freed
-# for this repair alone, as in the clock tree stage.
+# for this repair alone, as in the clock tree stage. The second build met
+# hold here at FF (+3.6 ps with a 5 ps margin) and missed it by 19.7 ps
+# once routed and extracted, on the tiles' ring outputs into the ring
+# master, as the clock spread grew from 106.0 to 131.5 ps; the margin is
+# 20 ps to cover that.
 estimate_parasitics -global_routing
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
 global_route -start_incremental
@@ -88,6 +110,8 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # among them: on the clock tree of c5aa857 it left the north link's
 # repeaters in the margin 190 um apart, and 42 inputs up to 197 ps over
 # the 320 ps slew limit. Slew and capacitance are mended last.
+estimate_parasitics -placement
+repair_design -max_wire_length 70
 estimate_parasitics -global_routing
 repair_design
 

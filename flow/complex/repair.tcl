@@ -16,7 +16,13 @@ report_tns
 # ------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------
-repair_design
+# The extracted route lumps a long wire's coupling capacitance at its far
+# end, so a wire reads about twice the delay and slew that placement's
+# estimate gives it. In the second build, link repeaters 130 to 160 um
+# apart met the 320 ps slew limit here (188 ps) and missed it by up to
+# 210 ps once routed. Wires are split at this length instead.
+set max_wire_um 70
+repair_design -max_wire_length $max_wire_um
 
 # ------------------------------------------------------------------
 # Setup
@@ -106,7 +112,7 @@ foreach {west east parity band_y} [list \
 
 # The moved repeaters drive longer wires at the ends of each link.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_um
 
 report_worst_slack -max
 report_tns
