@@ -16,8 +16,10 @@ in `doc/design_review.rst`.
 The design is **not signed off**. The tile's figures come from commit
 e296bb4 and the complex's from commits 721ebcf (placement), 31df1d1 and
 86800d7 (first route), c5aa857 and e92a99e (second build) and 3ca5b15
-(final stage, ECO script and sign-off of the first route) and f4bcd34
-(final stage and sign-off of the second build), unless a row
+(final stage, ECO script and sign-off of the first route), f4bcd34
+(final stage and sign-off of the second build) and 6b2c2fc and d1d33bb
+(third build to global route, the second build's DRC, equiv, rtl, gatesim
+and power, and the M9 grid), unless a row
 names another run. The router tile is routed to GDS and signed off:
 rebuilt by `make tile-final` on an empty build folder, its full
 `signoff run` gives **SIGNOFF PASS** (run `router_tile.pins`, commit
@@ -34,6 +36,19 @@ on the long y links, and skew is 114.0 ps at SS. The grid of both builds
 leaves the strip's top VDD rail unconnected; power.tcl fixes it since
 e92a99e, after both were built. The earlier tree's late ends came from
 the tree builder's obstruction-aware mode (fixed in c5aa857).
+
+On the second build, sign-off's equiv, rtl, gatesim and power (386.1 mW
+on the virus run) pass, and its DRC (247 of 1,235 windows, 2 h 46 min)
+fails one rule, the 2 um maximum M9 width, on the 20 um M9 straps. Those
+straps also stood 10 um west of their bumps, so the VDD feed points lay on
+VSS straps. Commit d1d33bb lays each band as 2 um straps on the bumps'
+centre lines, with the feed points on them; commit 6b2c2fc splits wires
+at 70 um (the slew and setup misses of the long y links), keeps repair's
+buffers, repairs hold at global route with a 20 ps margin and splits wide
+clock leaf nets. A third build with 6b2c2fc's flow from the repair stage
+(on the old M9 straps) reaches global route with 206 overflow, against
+9,672 for the second; it is not yet routed, and the next build must start
+from the grid stage for d1d33bb (runs/complex_route_seventh.rst).
 
 ![Routed network complex, second build](runs/complex_routed_second.png)
 
@@ -60,11 +75,11 @@ below.
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
-| Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
+| Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) ; sign-off's power on the second build's routed database: 386.1 mW on the virus run at TT | `check-power`, runs/complex_route_fourth.rst, runs/complex_route_seventh.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) | `check-ir`, runs/complex_route_fourth.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check passes on the placed complex of e296bb4: tile 0.56% VDD, 0.60% VSS; complex 2.39% VDD (1.91% at virus power, over its share), 1.76% VSS; 2.95% and 2.36% in all. With the two M7 pairs over each queue macro that the grid now has, a diagnostic run on the same database gave the complex 1.93% and 1.72% (1.54% and 1.38% at virus power) . Those runs fed VDD at points that lay on VSS straps (fixed in d1d33bb); on the new grid a diagnostic run on a placed database read the complex 2.19% VDD and 2.21% VSS | `check-ir`, runs/complex_route_fourth.rst, runs/complex_route_seventh.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow, clean | second build: 9,672 overflow at global route (M6), 61 router markers, 10 failing rule groups at sign-off; first build 97 markers | runs/complex_route_sixth.rst |
+| Complex routing | no overflow, clean | second build: 9,672 overflow at global route (M6), 61 router markers, 10 failing rule groups at sign-off; first build 97 markers; third build (6b2c2fc) 206 overflow at global route, not yet routed | runs/complex_route_sixth.rst, runs/complex_route_seventh.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -80,11 +95,12 @@ coverage (a clean-checkout run of `.ci/run` at 721ebcf exited 0 in
 1,602 s with an empty HOME, beside the complex's route stages,
 above the 20-minute aim).
 
-Open (each is a row of signoff/pending): the complex's timing (the long y
-links first), clock slew, skew, slew limits, grid (rebuild from the floorplan with the
-new halo), routing markers, and its power, IR, DRC, LVS, equivalence and
-gate-level runs, which were not run in this pass; flat timing and skew of
-both levels on their sign-off views; the single-link deflection limit of
+Open (each is a row of signoff/pending): the complex's timing, clock
+slew, skew and slew limits (flow fixes of 6b2c2fc not yet routed), grid
+and DRC (a rebuild from the grid stage with the halo of e92a99e and the M9
+straps of d1d33bb), routing markers, IR and LVS on a routed complex; flat
+timing and skew of both levels on their sign-off views; the single-link
+deflection limit of
 the livelock argument (review 3.1).
 
 ## Tools
