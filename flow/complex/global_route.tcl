@@ -60,14 +60,12 @@ report_stage routed
 # ------------------------------------------------------------------
 # Repair on routed parasitics
 # ------------------------------------------------------------------
-# Wires are split at 70 um, as in the repair stage (repair.tcl), on
-# placement estimates. On global-route parasitics each repeater reroutes
-# its nets at once, and the split of the routed wires had run 70 minutes
-# without end when it was stopped. Slew and capacitance are then mended on
-# global-route parasitics.
-estimate_parasitics -placement
-repair_design -max_wire_length 70
-estimate_parasitics -global_routing
+# Wires are split at 70 um in the repair stage (repair.tcl) only. Here,
+# on global-route parasitics, each new repeater reroutes its nets at once,
+# and the split had run 70 minutes without end when it was stopped. Split
+# on placement estimates after the route, it found 3,445 nets just over
+# 70 um (legalization had moved their ends) and left the new buffers
+# unrouted, and the repair after it crashed (signal 11).
 repair_design
 
 # An incremental route without -congestion_iterations runs up to 50
@@ -95,11 +93,14 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # for this repair alone, as in the clock tree stage. The second build met
 # hold here at FF (+3.6 ps with a 5 ps margin) and missed it by 19.7 ps
 # once routed and extracted, on the tiles' ring outputs into the ring
-# master, as the clock spread grew from 106.0 to 131.5 ps; the margin is
-# 20 ps to cover that.
+# master, as the clock spread grew from 106.0 to 131.5 ps. A 20 ps margin
+# found 4,654 endpoints in the third build, and since each hold buffer
+# reroutes its nets at once on these parasitics, the repair was still
+# running after 65 minutes and was stopped; the margin stays at 5 ps, and
+# the rest is left to the ECO stage.
 estimate_parasitics -global_routing
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
 global_route -start_incremental
@@ -110,8 +111,6 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 -conges
 # among them: on the clock tree of c5aa857 it left the north link's
 # repeaters in the margin 190 um apart, and 42 inputs up to 197 ps over
 # the 320 ps slew limit. Slew and capacitance are mended last.
-estimate_parasitics -placement
-repair_design -max_wire_length 70
 estimate_parasitics -global_routing
 repair_design
 
