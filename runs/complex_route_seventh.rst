@@ -10,7 +10,7 @@ This record follows runs/complex_route_sixth.rst. It reads the causes of
 the second build's slew, setup and clock-slew misses, names the flow
 changes of commit 6b2c2fc, and gives the third build's figures, which
 start from the floorplan with the grid halo of e92a99e (the first build
-with a connected strip rail). The build folder is ``build/complex``; the
+with a connected strip rail), up to its global route. The build folder is ``build/complex``; the
 synthesis, floorplan, grid, pins, scan and global placement stages were
 run from a clean build folder at e92a99e's scripts, which are unchanged
 since.
@@ -60,9 +60,10 @@ Flow changes (commit 6b2c2fc)
   spans of 60 to 80 um, since legalization moves the ends of the split
   wires), left the 3,453 new buffers unrouted, and the repair on
   global-route parasitics after it crashed with signal 11.
-- global_route.tcl repairs hold with a 20 ps margin (was 5 ps): the
-  second build met hold at FF on global-route parasitics (+3.6 ps) and
-  missed it by 19.7 ps once extracted.
+- global_route.tcl repaired hold with a 20 ps margin (was 5 ps), since
+  the second build met hold at FF on global-route parasitics (+3.6 ps) and
+  missed it by 19.7 ps once extracted. That repair did not finish (below),
+  and f45473c puts the margin back to 5 ps.
 - clock_leaves.tcl, sourced by global_route.tcl ahead of the route,
   splits clock leaf nets wider than 40 um into groups of registers within
   12 um, each behind its own BUFx12. In the second build, the register
@@ -95,6 +96,37 @@ the earlier stages as above):
 The clock tree stage inserted 3,261 hold buffers. Its arrivals at SS: top
 sinks 483.1 to 511.0 ps, with the tiles 458.8 to 536.4 ps; ring_clk 39.0
 ps.
+
+Third build: global route
+-------------------------
+
+``make complex-grt COMPLEX_THREADS=12`` with global_route.tcl as committed
+in 6b2c2fc (after the two failed tries above). Clock leaves: 8 nets split
+with 23 buffers. The route after its ten rounds, on global-route
+parasitics before repair:
+
+.. code-block:: text
+
+   M2 4   M4 56   M6 145   M7 1   total 206 overflow (second build: M6 9,666, total 9,672)
+   stage routed     wns  -144.8 tns   -3675.0 hold_fast  -43.0 hold_slow  -40.6 spread 122.3
+
+``repair_design`` then mended 20 slew misses with 35 buffers (the second
+build: 184), and setup repair took the 182 failing endpoints from -144.8
+to -22.2 ps (5 left, the worst into tile 3's queue level register; 101
+cells resized, 3 buffers added, none removed). Hold repair at its 20 ps
+margin found 4,654 endpoints, and each hold buffer rerouted its nets at
+once (``updateDirtyRoutes`` under ``makeHoldDelay``, read with gdb): the
+repair was still running after 65 minutes and was stopped, so the third
+build has no global route database. Commit f45473c puts the margin back to
+5 ps (701 hold buffers in the second build) and leaves the rest of hold to
+the ECO stage.
+
+The open causes are therefore measured only up to global route: the
+overflow fell from 9,672 to 206 with the same floorplan, and setup repair
+on global-route parasitics reached -22.2 ps, against -34.2 ps for the
+second build. A fourth build, from the grid stage with d1d33bb's M9
+straps and f45473c's flow, was started at the end of this pass; its
+figures are not part of this record.
 
 Sign-off subsets on the second build
 ------------------------------------

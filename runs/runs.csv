@@ -55,7 +55,7 @@ complex_signoff_v4,network_complex,signoff,f4bcd34,-80.9,,-19.7,,61,5234.3,,sign
 complex_flat_v4,network_complex,flat_timing,f4bcd34,-266.0,,-21.1,,,,,make check-flat-timing on the sign-off views of complex_signoff_v4 and router_tile; long y links tile 0 to tile 3 -266.0 ps at SS; check-skew core_clk 114.0 ps SS and 87.0 ps FF; ring_clk 127.4 and 164.2 ps
 complex_place_v5,network_complex,detail_place,6b2c2fc,0.21,0,,,,5198.2,38898,make complex-final COMPLEX_THREADS=12 from the repair stage on a global placement of e92a99e's scripts (new grid halo); wires split at 70 um; driver-to-load spans over 100 um 15 (second build 4342)
 complex_cts_v5,network_complex,cts,6b2c2fc,4.8,0,8.4,,,6195.1,46728,clock tree stage; spread 77.6 ps SS and 72.8 ps FF on placement parasitics; 3261 hold buffers
-complex_grt_v5,network_complex,global_route,6b2c2fc,-144.8,-3675.0,-43.0,206,,6200.4,46751,make complex-grt COMPLEX_THREADS=12; route before repair (M6 145; second build 9672); clock leaves 8 nets 23 buffers; setup repair on global-route parasitics to -22.2 ps; spread 122.3 ps before repair
+complex_grt_v5,network_complex,global_route,6b2c2fc,-144.8,-3675.0,-43.0,206,,6200.4,46751,make complex-grt COMPLEX_THREADS=12; figures of the route before repair (M6 145; second build 9672); clock leaves 8 nets 23 buffers; setup repair on global-route parasitics to -22.2 ps; hold repair at a 20 ps margin (4654 endpoints) stopped after 65 minutes; no database written
 complex_drc_v4,network_complex,signoff,f4bcd34,,,,,26,,,signoff --only drc on the second build's final GDS; 247 of 1235 windows; 9973 s at 3 cores; M9.W.5 on the 20 um M9 straps only
 complex_subsets_v4,network_complex,signoff,f4bcd34,,,,,,,,signoff --only equiv (73 s) rtl (70 s) gatesim (312 s) power (343 s; 386.1 mW virus at TT) on the second build's final database: all pass
 complex_ir_grid_m9,network_complex,ir_diagnostic,d1d33bb,,,,,,,,diagnostic ir.tcl by hand on placed databases with an older power table (30245 instances; 0.354 W at 1.25 x virus): old grid VDD 1.92% VSS 1.66%; new M9 straps VDD 2.19% VSS 2.21%

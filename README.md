@@ -17,8 +17,8 @@ The design is **not signed off**. The tile's figures come from commit
 e296bb4 and the complex's from commits 721ebcf (placement), 31df1d1 and
 86800d7 (first route), c5aa857 and e92a99e (second build) and 3ca5b15
 (final stage, ECO script and sign-off of the first route), f4bcd34
-(final stage and sign-off of the second build) and 6b2c2fc and d1d33bb
-(third build to global route, the second build's DRC, equiv, rtl, gatesim
+(final stage and sign-off of the second build) and 6b2c2fc, d1d33bb and
+f45473c (third build to global route, the second build's DRC, equiv, rtl, gatesim
 and power, and the M9 grid), unless a row
 names another run. The router tile is routed to GDS and signed off:
 rebuilt by `make tile-final` on an empty build folder, its full
@@ -46,9 +46,12 @@ centre lines, with the feed points on them; commit 6b2c2fc splits wires
 at 70 um (the slew and setup misses of the long y links), keeps repair's
 buffers, repairs hold at global route with a 20 ps margin and splits wide
 clock leaf nets. A third build with 6b2c2fc's flow from the repair stage
-(on the old M9 straps) reaches global route with 206 overflow, against
-9,672 for the second; it is not yet routed, and the next build must start
-from the grid stage for d1d33bb (runs/complex_route_seventh.rst).
+(on the old M9 straps) reached global route with 206 overflow, against
+9,672 for the second, and setup -22.2 ps after repair; its hold repair at
+a 20 ps margin ran over an hour and was stopped, and f45473c puts the
+margin back to 5 ps. The complex is not yet routed with these fixes; the
+next build starts from the grid stage for d1d33bb
+(runs/complex_route_seventh.rst).
 
 ![Routed network complex, second build](runs/complex_routed_second.png)
 
