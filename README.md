@@ -94,8 +94,9 @@ hold, signed off;
 the complex's floorplan and placement; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at 721ebcf exited 0 in
-1,602 s with an empty HOME, beside the complex's route stages,
+coverage (a clean-checkout run of `.ci/run` at 74d2781 ran every step
+without a failure in 1,779 s with an empty HOME, beside the complex's
+rebuild and sign-off runs,
 above the 20-minute aim).
 
 Open (each is a row of signoff/pending): the complex's timing, clock
