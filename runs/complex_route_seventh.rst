@@ -125,8 +125,20 @@ The open causes are therefore measured only up to global route: the
 overflow fell from 9,672 to 206 with the same floorplan, and setup repair
 on global-route parasitics reached -22.2 ps, against -34.2 ps for the
 second build. A fourth build, from the grid stage with d1d33bb's M9
-straps and f45473c's flow, was started at the end of this pass; its
-figures are not part of this record.
+straps and f45473c's flow, was started at the end of this pass
+(``make complex-final COMPLEX_THREADS=12`` in ``build/complex``). Its
+first stages, before the record was closed:
+
+.. code-block:: text
+
+   detail: setup -27.16 ps, 38,911 cells, 5,200.7 um2
+   stage tree       wns  -104.4 tns   -1713.5 hold_fast  -68.7 hold_slow  -63.2 spread 79.1
+   stage cts        wns    -2.8 tns      -6.8 hold_fast    3.0 hold_slow  -12.4 spread 78.2 cells 46545 area 6164.1
+   clock leaves: 7 nets wider than 40 um split with 17 buffers
+
+Its clock tree stage leaves hold 12.4 ps short at SS on placement
+parasitics, which the third build's did not (+9.5 ps). Its global route
+and later stages were still running when this record was closed.
 
 Sign-off subsets on the second build
 ------------------------------------

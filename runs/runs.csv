@@ -59,3 +59,4 @@ complex_grt_v5,network_complex,global_route,6b2c2fc,-144.8,-3675.0,-43.0,206,,62
 complex_drc_v4,network_complex,signoff,f4bcd34,,,,,26,,,signoff --only drc on the second build's final GDS; 247 of 1235 windows; 9973 s at 3 cores; M9.W.5 on the 20 um M9 straps only
 complex_subsets_v4,network_complex,signoff,f4bcd34,,,,,,,,signoff --only equiv (73 s) rtl (70 s) gatesim (312 s) power (343 s; 386.1 mW virus at TT) on the second build's final database: all pass
 complex_ir_grid_m9,network_complex,ir_diagnostic,d1d33bb,,,,,,,,diagnostic ir.tcl by hand on placed databases with an older power table (30245 instances; 0.354 W at 1.25 x virus): old grid VDD 1.92% VSS 1.66%; new M9 straps VDD 2.19% VSS 2.21%
+complex_cts_v6,network_complex,cts,f45473c,-2.8,-6.8,3.0,,,6164.1,46545,make complex-final COMPLEX_THREADS=12 from the grid stage (M9 straps of d1d33bb); placement setup -27.16 ps and 38911 cells; hold -12.4 ps at SS on placement parasitics; spread 78.2 ps; later stages running when recorded
