@@ -113,7 +113,7 @@ timing_openroad = env $(3) TIMING_LEFS="$(TIMING_LEFS)" \
 	  openroad -exit -no_init -threads $(TIMING_THREADS) $(TIMING_DIR)/$(1) > $(2) 2>&1 \
 	  || { grep -v '^\[INFO' $(2) | tail -n 20; exit 1; }
 
-.PHONY: check-flat-timing check-skew check-slvt check-utilization timing-estimated-views
+.PHONY: check-flat-timing check-skew check-slvt check-utilization timing-estimated-views timing-mean-arrival
 
 check-flat-timing: $(TIMING_SESSIONS)
 	$(TIMING_VERDICT) flat --tiles $(TIMING_TILES) $^
@@ -145,6 +145,18 @@ check-utilization:
 	  --start-pct $(TIMING_START_UTIL_PCT) --start-tolerance $(TIMING_START_UTIL_TOL) \
 	  --channel-um $(TIMING_CHANNEL_UM) --aspect $(TIMING_ASPECT) \
 	  $(TIMING_OUTLINE)/router_tile_start.tsv $(TIMING_OUTLINE)/router_tile.tsv $(TIMING_OUTLINE)/network_complex.tsv
+
+# Diagnostic: the mean clock arrival of the top's and the tiles' registers
+# in the flat complex at FF, against which the SDC sets the port budgets
+timing-mean-arrival:
+	@mkdir -p $(TIMING_BUILD)
+	env TIMING_LIBS="$(TIMING_LIBS_FF)" TIMING_TILE_NETLIST=$(TIMING_TILE_NETLIST) \
+	  TIMING_COMPLEX_NETLIST=$(TIMING_COMPLEX_NETLIST) TIMING_TILE_SPEF=$(TIMING_TILE_SPEF_FF) \
+	  TIMING_COMPLEX_SPEF=$(TIMING_COMPLEX_SPEF_FF) TIMING_SDC=$(TIMING_SDC_func) TIMING_ROOT=$(ROOT) \
+	  TIMING_RESULTS=$(TIMING_BUILD)/mean_arrival_FF.tsv \
+	  sta -no_splash -no_init -threads $(TIMING_THREADS) -exit $(TIMING_DIR)/mean_arrival.tcl \
+	  > $(TIMING_BUILD)/mean_arrival_FF.log 2>&1 || { tail -n 5 $(TIMING_BUILD)/mean_arrival_FF.log; exit 1; }
+	@cat $(TIMING_BUILD)/mean_arrival_FF.tsv
 
 # ------------------------------------------------------------------
 # Placement estimates

@@ -247,21 +247,24 @@ $(COMPLEX_BUILD)/5_5_close.odb: $(COMPLEX_BUILD)/5_5_close.inputs.sha
 	$(call COMPLEX_CLOSE,slow)
 	$(call COMPLEX_CLOSE,fast)
 
-# fill and final views
-# The closing ECO is not yet in the chain: its first run ended with 724
-# router markers and stopped before writing its database.
-$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_4_hold.odb FORCE
-	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_4_hold.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC)
+COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
+	  env $(COMPLEX_ROUTE_ENV) REPORT_CORNER=$$corner openroad -exit -no_init -threads $(COMPLEX_THREADS) \
+	    -log $(COMPLEX_BUILD)/logs/6_final_$$corner.log $(COMPLEX_DIR)/corner_report.tcl || exit 1; \
+	done )
+
+# fill and final views, on the closing ECO's database, then the one-corner
+# timing reports of the final database
+$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_5_close.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_5_close.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
+	  $(COMPLEX_DIR)/corner_report.tcl $(COMPLEX_DIR)/network_complex.func.sdc
 
 $(COMPLEX_BUILD)/6_final.odb: $(COMPLEX_BUILD)/6_final.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/finish.tcl || { rm -f $@; exit 1; }
+	$(COMPLEX_CORNER_REPORTS) || { rm -f $@; exit 1; }
 
-# one-corner timing reports of the final database (not yet run)
+# one-corner timing reports of the final database, again by hand
 complex-corner-reports: $(COMPLEX_BUILD)/6_final.odb
-	for corner in slow fast; do \
-	  env $(COMPLEX_ROUTE_ENV) REPORT_CORNER=$$corner openroad -exit -no_init -threads $(COMPLEX_THREADS) \
-	    -log $(COMPLEX_BUILD)/logs/6_final_$$corner.log $(COMPLEX_DIR)/corner_report.tcl || exit 1; \
-	done
+	$(COMPLEX_CORNER_REPORTS)
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is made

@@ -511,11 +511,13 @@ if {!$locked_ok} {
 check_placement -verbose
 global_connect
 
-# The nets of each cell that moved or changed size, and of each cell
-# within a micron of one in its row or the rows above and below (a new or
-# wider cell can take a neighbour's pin access: DRT-1231 on the fourth
-# build, and on the SE pin of tile[7].eject.skid_flit[47] in a first run
-# of this stage), lose their wires.
+# The nets of each cell that moved or changed size lose their wires. The
+# first run of this stage also took the nets of every cell within a micron
+# of one, in its row and the rows above and below (897 cells, 1,883 nets):
+# rerouted among the fixed wires of the dense strip, those high-fanout nets
+# left 724 markers where the hold stage had left 102, and the route still
+# stopped once with DRT-1231. A pin without an access point is now left
+# to the retry below.
 foreach name $resized {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -532,42 +534,66 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set edited_nets [$net getName] 1 }
   }
 }
-set dbu [$block getDbUnitsPerMicron]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-}
-set near {}
-foreach name $moving {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $dbu}]
-  set x1 [expr {[$box xMax] + $dbu}]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $row]} continue
-    foreach entry [dict get $rows $row] {
-      lassign $entry left right other
-      if {$right < $x0 || $left > $x1 || $other eq $name} continue
-      dict set near $other 1
-    }
+# The signal nets that hold the hold stage's route markers lose their wires
+# too, so that they get new guides (the shorts against the tiles'
+# obstructions at their link pins and against the V6 strap vias).
+set marked 0
+if {![file exists $reports/5_4_route_drc.rpt]} { error "eco close: no marker report of the hold stage" }
+set file [open $reports/5_4_route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {![string match "*srcs:*" $line]} continue
+  foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $edited_nets [$net getName]]} { incr marked }
+    dict set edited_nets [$net getName] 1
   }
 }
-dict for {name _} $near {
+close $file
+puts "eco close: [llength $added] new and [llength $resized] resized cells, $moved cells moved, $marked nets with the hold stage's markers, [dict size $edited_nets] nets routed again"
+
+# The nets of the new cells, those of this session's delay cells and the
+# SS session's clock buffers, join the list.
+foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set edited_nets [$net getName] 1 }
   }
 }
-puts "eco close: [llength $added] new and [llength $resized] resized cells, $moved cells moved, [dict size $near] beside them, [dict size $edited_nets] nets routed again"
+puts "eco close: [dict size $edited_nets] nets with the new cells' nets"
 
+# The incremental global route routes only the nets that change while it
+# is open. The cells were added and sized before it opened (the clock
+# buffers in another session): the second run of this stage left the 66
+# new nets without guides, and the detailed router left them open. Each
+# listed net is therefore disconnected from its pins and connected again
+# inside it; a net without guides, which a reconnection did not bring in
+# (seen on the third run), is made again inside it under its own name.
+proc pin_count {net} { return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] }
 source $::env(COMPLEX_DIR)/route_layers.tcl
 global_route -start_incremental
+set remade 0
 dict for {name _} $edited_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set iterms [$net getITerms]
+  if {![llength [$net getGuides]] && ![llength [$net getBTerms]] && [llength $iterms] >= 2} {
+    set type [$net getSigType]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms { $iterm connect $net }
+    incr remade
+    continue
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
+puts "eco close: $remade nets without guides made again"
 global_route -end_incremental -allow_congestion -congestion_iterations 3 \
   -congestion_report_file $reports/5_5_congestion.rpt
 # no wire above M7, as in detail_route.tcl
@@ -575,6 +601,16 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     if {[[$guide getLayer] getName] eq "M8"} { odb::dbGuide_destroy $guide }
   }
+}
+# Every listed net with two pins or more must now have guides.
+set unguided {}
+dict for {name _} $edited_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [pin_count $net] < 2} continue
+  if {![llength [$net getGuides]]} { lappend unguided $name }
+}
+if {[llength $unguided]} {
+  error "eco close: [llength $unguided] nets have no guides after the global route: [lrange $unguided 0 9]"
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 # A net whose pin the router finds no access point for (DRT-1231) loses
@@ -602,9 +638,27 @@ for {set try 1} {$try <= 5 && !$routed} {incr try} {
   if {!$cleared} break
 }
 if {!$routed} { error "eco close: the route failed ($message)" }
+# Every listed net with two pins or more must now have a wire.
+set unrouted {}
+dict for {name _} $edited_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [pin_count $net] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} {
+  error "eco close: [llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 9]"
+}
 source $::env(FLOW_COMMON)/route_markers.tcl
 puts "eco close: router violations [route_markers $reports/5_5_route_drc.rpt]"
 # Timing here reads the old nets' parasitics and none on the new ones;
 # the final stage extracts the new route and reports.
 close_report end
-write_db $build/5_5_close.odb
+# The first run of this stage stopped here on a Tcl error ('invalid command
+# name "new"') without a trace; the trace is printed, and the database is
+# then written by the command underneath write_db.
+if {[catch {write_db $build/5_5_close.odb} message]} {
+  puts "eco close: write_db failed: $message"
+  puts $::errorInfo
+  ord::write_db_cmd $build/5_5_close.odb
+}
+if {![file exists $build/5_5_close.odb]} { error "eco close: no database written" }

@@ -1,0 +1,158 @@
+.. ------------------------------------------------------------------
+.. complex_route_eleventh.rst   Closing ECO in the chain; its sign-off
+.. ------------------------------------------------------------------
+
+=====================================================
+Complex: the closing ECO in the chain, and its sign-off
+=====================================================
+
+This record follows runs/complex_route_tenth.rst. The closing ECO stage
+ran a second time on the fifth build, with fewer nets routed again, and
+wrote its database; the final stage now reads it. Figures name the run
+that made them; the flow is that of the commit that lands this record.
+
+1. Closing ECO, second run
+==========================
+
+Changes to ``flow/complex/eco_close.tcl`` against the first run:
+
+- Only the nets of new, resized and moved cells lose their wires. The
+  first run also took the nets of every cell within a micron of one
+  (897 cells, 1,883 nets).
+- The signal nets named by the hold stage's route markers lose their
+  wires too, so that they get new guides.
+- A failing ``write_db`` prints its trace and the database is written by
+  the command underneath it.
+
+``make -o build/complex5/5_4_hold.odb complex-close`` on the fifth build
+(8 threads; logs ``logs/5_5_*.log`` of the build folder), 15:02 to
+17:25. The extract, plan and SS sessions gave the same figures as in the
+first run:
+
+.. code-block:: text
+
+   eco close plan: 34 endpoints
+   eco close slew: 36 nets over the target, 32 drivers sized up, 4 nets left; setup -21.1 ps
+   eco close setup round 1: 4 cells sized up, setup -21.1 ps
+   eco close skew: 3 leaves pushed, setup 1.8 ps
+   eco close: HB1xp67_ASAP7_75t_R costs up to 34.0 ps at SS (8 pins tried)
+   eco close hold: 41 endpoints under the 3 ps margin, 63 delay cells, 3 left short
+   eco close: 63 new and 39 resized cells, 86 cells moved, 29 nets with the hold stage's markers, 219 nets routed again
+   eco close: route try 1 stopped at tile\[7\].eject.skid_flit\[47\]$_DFFE_PP_/SE; net net19082 loses its wire
+   eco close: route try 2 stopped at core_reset.synchronizer.first$_DFF_P_/SI; net _04992_ loses its wire
+   eco close: router violations 790
+   eco close fast end: setup 176.3 ps, hold 2.3 ps
+
+The route stopped twice with DRT-1231, on the two pins that had stopped
+the first run, each time on a net that still had its old wire; the third
+try routed both from scratch and ended after 16 rounds (1 h 10 min) with
+790 markers: 516 shorts, 112 end-of-line keep-outs, 62 cut spacings, 61
+metal spacings. The first run, with 1,883 nets, had ended with 724; the
+hold stage's route with 102. Fewer nets did not route cleaner. The
+markers gather in the strip between x 100 and 250 um and on the
+high-fanout nets whose drivers were sized up for slew there, such as
+net19160 (60 pins, 60 markers; its driver went from BUFx6f to BUFx8 for
+a slew 0.2 ps over the limit), and on the nets that already carried the
+hold stage's markers (net16075, net19551, net19420). The ``write_db``
+that had failed in the first run passed. Section 3 shows that the 66 new
+nets of this run were never routed, so its marker count leaves them out.
+
+2. Final stage on the closing ECO's database
+============================================
+
+``make complex-final`` (the final stage now reads ``5_5_close.odb`` and
+runs the one-corner reports of ``corner_report.tcl`` after it), 17:32 to
+17:39, then the GDS:
+
+.. code-block:: text
+
+   final slow setup: worst 4.6 ps, 0 endpoints below 0
+   final slow hold: worst 10.7 ps, 0 endpoints below 0
+   final slow electrical: 32 slew or capacitance misses
+   final fast setup: worst 179.5 ps, 0 endpoints below 0
+   final fast hold: worst 2.2 ps, 0 endpoints below 0
+   final fast electrical: 1 slew or capacitance misses
+   stage final      wns     3.8 tns       0.0 hold_fast  -11.3 hold_slow   10.7 spread 120.6 cells 48141 area 6287.0
+
+With one corner loaded, setup and hold are met on the new extraction.
+The final stage's own two-corner report still reads -11.3 ps of hold at
+FF, the gap of section 3 of runs/complex_route_tenth.rst. The 32 slew
+misses at SS are one net of 26 loads (_20056_ to _20147_, 321 to 325 ps)
+that the new route made slower, and five pins beyond it: hold_eco_103/A
+(384.8 ps), wire25058/A, wire27095/A, hold30344/Y and _24273_/A.
+
+3. Sign-off of the second run's database, stopped
+=================================================
+
+``signoff run signoff/network_complex.toml --record -j 8`` on that final
+database and GDS, from 17:44. It was stopped after 24 minutes, once its
+parasitics and lvs checks had shown that the database was incomplete;
+it wrote no row of runs/signoff.csv. The checks that had ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, crossings, equiv, rtl, bench, placement,
+         coverage, gatesim, grid, power, corners, macros
+   FAIL  parasitics   0 of 3 items passed, 604 s
+   OPEN  electrical   7 of 13 items passed, 608 s
+   FAIL  slack        36 of 37 items passed, 610 s
+   FAIL  lvs          4 of 7 items passed, 993 s
+   OPEN  ir           0 of 2 items passed, 1442 s
+
+- parasitics: 66 of 57,504 loaded nets have no or partial parasitics at
+  each corner: clock_close_1_net, clock_close_3_net, clock_close_4_net,
+  hold_close_1_net, hold_close_2_net and 61 more.
+- lvs opens: the same 66 nets are open (hold_close_13/Y on M1 at
+  218.873 22.986 um does not reach _25857_/A1, ...). lvs shorts: 4
+  (VDD to net19420; VSS to net16988, net26376 and net27087; net26948 and
+  net26951 to the inside of tile[3].router; net27000 to ring_data[153]),
+  against 5 on the hold stage's database.
+- slack: every timing item passes, so the check asks for the pending
+  row to be removed; with the 66 new nets unrouted, that figure does not
+  stand.
+- electrical: 32 slew misses at SS (worst hold_eco_103/A, 384.8 ps), 1
+  at TT and 1 at FF, as the final stage's one-corner report.
+- ir: VDD 4.39%, VSS 4.15%, as before.
+
+The cause: the incremental global route reroutes only the nets that
+change while it is open. The delay cells were added, and the clock
+buffers in the SS session, before it opened, so their nets got no
+guides, and the detailed router, which routes only guided nets, left
+them without a wire. Its marker count therefore says nothing of those
+nets. The stage now disconnects each listed net from its pins and
+connects it again inside the incremental route, and stops if any such
+net has no guides after the global route or no wire after the detailed
+route.
+
+4. Port budgets of flat timing against sign-off's
+=================================================
+
+The worst hold miss of the project's flat timing on the fifth build,
+-39.9 ps at FF from ports to top registers (runs/complex_route_tenth.rst,
+section 2), is on a ring_clk input: ring_cmd_addr[7] to
+master.ring_out_addr[7]; the next, -33.7 ps from ports to tiles, is
+scan_in[35] into a tile's ring_clk chain. Sign-off reads no such miss.
+The SDC sets each port budget against the register whose clock arrival
+is nearest the mean arrival of the registers that the session sees.
+``make timing-mean-arrival`` (``checks/timing/mean_arrival.tcl``, a
+diagnostic; on the fifth build's sign-off netlists and FF parasitics,
+4 threads) gives that mean for the top's registers and the tiles':
+
+.. code-block:: text
+
+   core_clk  top     5295  316.9
+   core_clk  tiles  40536  313.1
+   core_clk  all    45831  313.5
+   ring_clk  top      151  432.0
+   ring_clk  tiles   1024  377.2
+   ring_clk  all     1175  384.2
+
+(clock, registers, count, mean arrival in ps at FF). Sign-off times the
+complex with the tile's timing views and sees only the top's registers;
+flat timing sees all of them. For core_clk the two references differ by
+3.4 ps. For ring_clk flat timing counts from 384.2 ps where sign-off
+counts from 432.0 ps, so it takes the ring_clk inputs about 48 ps
+earlier, which accounts for its ring_clk port misses. Both figures also
+show the ring_clk tree's offset: the top's ring registers are clocked
+55 ps after the tiles' on average, which the check-skew spread of
+ring_clk at FF (150.0 ps) includes.

@@ -125,14 +125,25 @@ coverage (a clean-checkout run of `.ci/run` at c47d756 passed, exit 0,
 in 1,615 s with an empty HOME, beside the fifth build's route, above the
 20-minute aim).
 
-The closing ECO stage (`make complex-close`, commit aaafe70) ran once on
-the fifth build: its SS session took setup from -21.1 to +1.8 ps (three
-clock buffers ahead of leaves, four cells sized up) and 32 of 36 slew
-nets under 300 ps, its FF session placed 63 delay cells (3 endpoints
-left at +2.3 to +2.6 ps), but its route ended with 724 markers and the
-stage stopped before writing its database ('invalid command name new');
-it is not in the chain, and the final database is still the fifth
-build's (runs/complex_route_tenth.rst).
+The closing ECO stage (`make complex-close`) mends the last slew, setup
+and hold misses on the routed database, one corner a session; from this
+commit the final stage reads its database and writes one-corner timing
+reports after it. Its first run (commit aaafe70) ended with 724 router
+markers and a Tcl error before its database; its second, with only the
+touched nets routed again, wrote it (790 markers), and the final stage's
+one-corner reports on it read setup +4.6 ps at SS and hold +2.2 ps at
+FF, with 32 slew misses at SS. A sign-off run on that database, stopped
+after 24 minutes, found its 66 new nets (63 delay cells, 3 clock
+buffers) unrouted (parasitics and lvs opens): the incremental global
+route had not seen them. The stage now brings them into the incremental
+route and stops if a touched net lacks guides or a wire; its third run
+is not recorded here. The sign-off figures above are still those of the
+hold stage's database (runs/complex_route_eleventh.rst).
+
+The project's flat timing budgets the ring_clk ports against a mean
+clock arrival 48 ps earlier than sign-off's, since it sees the tiles'
+ring registers and sign-off does not (`make timing-mean-arrival`); that
+accounts for its worst hold misses, which are ring_clk ports.
 
 Open (each is a row of signoff/pending, with the fifth build's figures):
 the complex's slack and skew (check-flat-timing, check-skew), from the
@@ -166,7 +177,8 @@ The project needs these tools, installed on the machine:
 | `make complex-place` | the complex from RTL to detailed placement in `build/complex/` |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final` | the tile's clock tree, global route, detailed route, flavour-swap ECO, fill, views and GDS |
 | `make complex-cts`, `complex-grt`, `complex-route`, `complex-eco`, `complex-hold`, `complex-final` | the complex's clock tree, global route (clock nets first, then the signal nets; hold delay cells), detailed route, flavour-swap ECO, hold delay cells with the touched nets routed again, fill, views and GDS |
-| `make complex-close`, `complex-corner-reports` | not yet in the chain: the closing ECO on the hold stage's database (slew and setup sizing, clock buffers ahead of leaves, hold delay cells, one corner a session, the touched nets routed again), and one-corner timing reports of the final database |
+| `make complex-close`, `complex-corner-reports` | the closing ECO on the hold stage's database, in the chain ahead of `complex-final` (slew and setup sizing, clock buffers ahead of leaves, hold delay cells, one corner a session, the touched nets routed again), and the one-corner timing reports of the final database, which `complex-final` also runs |
+| `make timing-mean-arrival` | a diagnostic: the mean clock arrival of the top's and the tiles' registers in the flat complex at FF, against which the SDC sets the port budgets |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
 | `make check-scan-tile`, `check-reset`, `check-flat-timing`, `check-skew`, `check-slvt`, `check-utilization`, `check-power`, `check-ir` | the project's own checks of what sign-off does not measure |
 
