@@ -616,6 +616,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # A net whose pin the router finds no access point for (DRT-1231) loses
 # its wire and the route runs again, up to five times; if it still
 # fails, the stage stops.
+# The nets that such a stop named in an earlier run of this stage on the
+# same build folder lose their wires first: each stop costs a restart of
+# the whole route (on the fifth build, tile[7].eject.skid_flit[47] SE in
+# round 0 and core_reset.synchronizer.first SI in round 2, both on nets
+# that still had their old wire; routed from scratch, both passed).
+set access_file $reports/5_5_access_nets.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "eco close: net $name, named by an earlier stop, loses its wire"
+  }
+  close $file
+}
 set routed 0
 for {set try 1} {$try <= 5 && !$routed} {incr try} {
   utl::teeStringBegin
@@ -634,6 +650,9 @@ for {set try 1} {$try <= 5 && !$routed} {incr try} {
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
     puts "eco close: route try $try stopped at $pin_name; net [$net getName] loses its wire"
+    set file [open $access_file a]
+    puts $file [$net getName]
+    close $file
   }
   if {!$cleared} break
 }
