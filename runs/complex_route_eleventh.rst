@@ -156,3 +156,61 @@ earlier, which accounts for its ring_clk port misses. Both figures also
 show the ring_clk tree's offset: the top's ring registers are clocked
 55 ps after the tiles' on average, which the check-skew spread of
 ring_clk at FF (150.0 ps) includes.
+
+5. Closing ECO, third run
+=========================
+
+The stage with the fix of section 3, by hand in the fast session only
+(``ECO_CLOSE_STEP=fast``, 8 threads, on the plan, table and database of
+the SS session above, which that fix does not touch; the input stamp was
+brought up to date first). A first try stopped at the stage's own check:
+
+.. code-block:: text
+
+   Error: eco_close.tcl, 600 eco close: 66 nets have no guides after the global route: hold_close_1_net hold_close_3_net ...
+
+so disconnecting and connecting again did not bring nets made before
+the incremental route into it. Made again inside it, under their own
+names, they were. The next try stopped with DRT-1231 on
+tile[7].eject.skid_flit[47] SE in round 0, as both earlier runs had; it
+was stopped by hand, and the stage now clears first the wires of the
+nets that earlier stops named (``reports/5_5_access_nets.txt`` of the
+build folder; here seeded with net19082 and _04992_, the two nets that
+the second run's stops named, since that run predates the file). The
+run from 18:49:
+
+.. code-block:: text
+
+   eco close: 63 new and 39 resized cells, 86 cells moved, 29 nets with the hold stage's markers, 219 nets routed again
+   eco close: 66 nets without guides made again
+   eco close: net net19082, named by an earlier stop, loses its wire
+   eco close: net _04992_, named by an earlier stop, loses its wire
+   eco close: router violations 89
+   eco close fast end: setup 174.1 ps, hold -32.8 ps
+
+The route took 1 h 6 min in 16 rounds (peak 29.1 GB), with no stop;
+markers after each round: 1191, 235, 192, 137, 131, 119, 110, 106, 105,
+105, 105, 105, 99, 92, 92 and 89. Of the 89, 81 are shorts, 78 of them
+against the tiles' obstructions on M4 to M6 at their link pins (tile[7]
+34, tile[0] and tile[5] 17 each); the other three are VDD and net19420,
+hold_grt_1019_net and hold_eco_18_net, and net19551 and net19541. The
+second run's 790 markers therefore came from stale guides: the nets
+whose pins had moved kept the guides of the old route. The session's
+own hold figure reads the old parasitics and none on the nets made
+again; the final stage extracts the new route.
+
+``make complex-final complex-routed-picture`` on it, 20:02 to 20:09:
+
+.. code-block:: text
+
+   final slow setup: worst 2.4 ps, 0 endpoints below 0
+   final slow hold: worst 10.7 ps, 0 endpoints below 0
+   final slow electrical: 32 slew or capacitance misses
+   final fast setup: worst 179.2 ps, 0 endpoints below 0
+   final fast hold: worst 1.8 ps, 0 endpoints below 0
+   final fast electrical: 1 slew or capacitance misses
+   stage final      wns     3.9 tns       0.0 hold_fast  -11.3 hold_slow   10.7 spread 120.6 cells 48141 area 6287.0
+
+With one corner a session, setup and hold are met on the final
+extraction; the slew misses are those of section 2. The routed picture
+(runs/complex_routed.png) is of this database.

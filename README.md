@@ -121,24 +121,27 @@ hold, signed off;
 the complex's floorplan, placement and power grid (sign-off's grid check passes on the fourth build); the complex's first whole sign-off run, with DRC passing on its 247 windows; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at c47d756 passed, exit 0,
-in 1,615 s with an empty HOME, beside the fifth build's route, above the
+coverage (a clean-checkout run of `.ci/run` at dc64b36 passed, exit 0,
+in 1,454 s with an empty HOME, beside the closing ECO's route, above the
 20-minute aim).
 
 The closing ECO stage (`make complex-close`) mends the last slew, setup
-and hold misses on the routed database, one corner a session; from this
-commit the final stage reads its database and writes one-corner timing
-reports after it. Its first run (commit aaafe70) ended with 724 router
-markers and a Tcl error before its database; its second, with only the
-touched nets routed again, wrote it (790 markers), and the final stage's
-one-corner reports on it read setup +4.6 ps at SS and hold +2.2 ps at
-FF, with 32 slew misses at SS. A sign-off run on that database, stopped
-after 24 minutes, found its 66 new nets (63 delay cells, 3 clock
-buffers) unrouted (parasitics and lvs opens): the incremental global
-route had not seen them. The stage now brings them into the incremental
-route and stops if a touched net lacks guides or a wire; its third run
-is not recorded here. The sign-off figures above are still those of the
-hold stage's database (runs/complex_route_eleventh.rst).
+and hold misses on the routed database, one corner a session, and the
+final stage reads its database and writes one-corner timing reports
+after it. Its first run (commit aaafe70) ended with 724 router markers
+and a Tcl error; its second wrote a database with 790 markers whose 66
+new nets a sign-off run found unrouted: made before the incremental
+global route opened, they got no guides, and the nets whose pins had
+moved kept stale ones. The stage now makes such nets again inside the
+incremental route and stops if a touched net lacks guides or a wire. Its
+third run on the fifth build (commit e01389f, fast session by hand)
+routed in 1 h 6 min with 89 markers, 78 of them shorts against the
+tiles' obstructions at their link pins (the hold stage left 102), and
+the final stage's one-corner reports read setup +2.4 ps at SS and hold
++1.8 ps at FF, with 32 slew misses at SS (runs/complex_route_eleventh.rst).
+The sign-off figures above are still those of the hold stage's
+database; a whole sign-off run of the closing ECO's database is not yet
+recorded.
 
 The project's flat timing budgets the ring_clk ports against a mean
 clock arrival 48 ps earlier than sign-off's, since it sees the tiles'
