@@ -214,3 +214,66 @@ again; the final stage extracts the new route.
 With one corner a session, setup and hold are met on the final
 extraction; the slew misses are those of section 2. The routed picture
 (runs/complex_routed.png) is of this database.
+
+6. Whole sign-off run of the closing ECO's database
+===================================================
+
+``signoff run signoff/network_complex.toml --record -j 8`` on the
+database and GDS of section 5, 20:10 to 20:58. It wrote the complex's
+row of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 571 s
+   OPEN  electrical   7 of 13 items passed, 576 s
+   FAIL  slack        36 of 37 items passed, 579 s
+   OPEN  lvs          5 of 7 items passed, 768 s
+   OPEN  ir           0 of 2 items passed, 1055 s
+   PASS  clocks       16 of 16 items passed, 1616 s
+   OPEN  routing      4 of 13 items passed, 2265 s
+   PASS  drc          3 of 3 items passed, 2749 s
+   figures: ... setup_slack_ns=0.002444 hold_slack_ns=0.001754 timed_endpoints=41730 ...
+   SIGNOFF FAIL network_complex (not signed off): 24 passed; failed: slack; open: routing, ir, lvs, electrical
+
+- slack: every timing item passes, setup +2.4 ps and hold +1.8 ps; the
+  one failing item is the pending row, which nothing under it fails
+  any more. The row is removed with this record.
+- electrical: 32 slew misses at SS (worst hold_eco_103/A, 384.8 ps), 1
+  at TT and 1 at FF, against 86, 4 and 1.
+- routing: no open; 8 rule groups fail (94 markers, 86 of them shorts
+  on M4 to M7, most against the tiles' obstructions at their link pins)
+  and 3 shorts, against 10 groups and 8 shorts.
+- lvs: 3 shorts (VDD to net19420; net19541 to net19551;
+  hold_eco_18_net to hold_grt_1019_net), against 5; wells as before,
+  a 'tool:' row.
+- ir: VDD 4.39%, VSS 4.15%, as before.
+- drc passes on its 247 windows; clocks, parasitics and the other
+  checks pass.
+
+7. Flat timing and skew of the closing ECO's database
+=====================================================
+
+``make -k check-flat-timing check-skew`` with ``TIMING_BUILD`` in a
+folder of its own, on the netlist and parasitics of the whole sign-off
+run of section 6 and the tile's, 20:22 to 20:38 (4 threads). Both fail:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+   func   FF      184.8      0.0        0        -39.8     -1359.9   187
+   func   SS      -25.8      -296.8     24       7.7       0.0       0
+   shift  FF      521.1      0.0        0        -39.8     -1359.9   187
+   shift  SS      94.9       0.0        0        7.7       0.0       0
+
+   func   FF      port to tile  -33.7 (14)   port to top  -39.8 (42)
+                  tile to tile   -8.2 (88)   tile to top   -3.6 (26)   top to tile  -7.7 (17)
+   func   SS      tile to tile  -25.8 (23)   tile to top   -1.6 (1)
+
+   FAIL core_clk SS: spread 104.7 ps across the complex, over 100.0 ps
+   FAIL ring_clk FF: spread 149.9 ps across the complex, over 100.0 ps
+
+Against the hold stage's database (runs/complex_route_tenth.rst), hold
+at FF fails on 187 endpoints against 218, and tile to top improved from
+-16.1 to -3.6 ps; the port misses are those of section 4, and the long y
+link's setup and the clock spread are unchanged, since the closing ECO
+did not touch them.

@@ -77,3 +77,4 @@ complex_eco_v9,network_complex,eco,50070fc,-20.8,,-15.1,,,,,swap stage from -106
 complex_final_v9,network_complex,final,50070fc,-19.7,-68.2,-11.3,,102,6282.1,48075,hold stage 211 delay cells (41 pins short) routed to 102 markers; final stage hold +10.7 ps at SS; spread 120.6 ps SS 105.6 ps FF; ring_clk 72.2 ps SS; sign-off not run
 complex_signoff_t5_v9,network_complex,signoff,50070fc,-21.1,,-10.7,,102,,,signoff --only timing -j 10 on complex_final_v9 (1243 s): pass parasitics corners exceptions constrained sdc clocks; open slack (6 setup endpoints; 24 hold at FF) electrical (86 slew at SS 4 at TT 1 at FF; no capacitance miss)
 complex_close_v10,network_complex,close,e01389f,2.4,,1.8,,89,6287.0,48141,closing ECO third run on the fifth build (fast session by hand; 8 threads): 63 delay cells 39 resized cells 3 clock buffers; 219 nets routed again with new guides; 89 markers (78 shorts against tile obstructions at link pins); one-corner final reports: setup SS +2.4 ps hold FF +1.8 ps; 32 slew misses at SS
+complex_signoff_v10,network_complex,signoff,e01389f,2.4,,1.8,,89,6287.1,,whole signoff run --record -j 8 on complex_close_v10 (2749 s): 24 pass incl. slack items drc clocks parasitics; open electrical (32 slew SS) routing (8 rule groups 3 shorts) lvs (3 shorts; wells tool row) ir (VDD 4.39% VSS 4.15%)

@@ -101,7 +101,7 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: fourth build, sign-off: setup -17.0 ps at SS, hold -14.6 ps at FF and -30.9 ps at SS; flat timing -30.5 ps setup on the long y link (second build -266.0 ps), hold -33.4 ps at FF; core_clk spread 139.9 ps at SS, 112.1 ps at FF, ring_clk 186.7 ps (`check-skew`) ; fifth build (clock nets routed first), sign-off timing: setup -21.1 ps at SS, hold -10.7 ps at FF on 24 endpoints, clocks pass; core_clk spread 120.6 ps at SS on its route | runs/complex_route_eighth.rst, runs/complex_route_ninth.rst |
+| Complex skew and timing | 100 ps, met | not met: closing ECO's database (fifth build), sign-off: setup +2.4 ps, hold +1.8 ps, slack passes; flat timing setup -25.8 ps on the long y link, hold -39.8 ps at FF (ring_clk port budgets); core_clk spread 104.7 ps at SS, ring_clk 149.9 ps at FF (`check-skew`) ; fourth build, sign-off: setup -17.0 ps at SS, hold -14.6 ps at FF | runs/complex_route_eleventh.rst, runs/complex_route_ninth.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
@@ -109,7 +109,7 @@ below.
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
 | Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: tile 0.564% VDD, 0.599% VSS; complex 2.214% and 2.243% (share 2.25% at 1.25 times); 2.779% and 2.841% in all, pass. Sign-off's ir on the same build: VDD 4.38%, VSS 4.14% against 1.8%, with each queue macro at 8.56 mW (Liberty plus the locked 3.0 mW) against the specification's 3 mW; at 3 mW a macro a diagnostic reads 1.76% and 1.85% | `check-ir`, `network_complex` ir, runs/complex_route_ninth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow, clean | fourth build: 223 overflow at global route (M6 169), 111 router markers, 16 failing rule groups and 21 shorts at sign-off; second build 9,672 overflow, 61 markers, 10 rule groups; first build 97 markers | runs/complex_route_eighth.rst, runs/complex_route_sixth.rst |
+| Complex routing | no overflow, clean | closing ECO's database (fifth build): 89 router markers, 8 failing rule groups and 3 shorts at sign-off; fourth build: 223 overflow at global route, 111 markers, 16 rule groups and 21 shorts | runs/complex_route_eleventh.rst, runs/complex_route_eighth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -138,19 +138,27 @@ third run on the fifth build (commit e01389f, fast session by hand)
 routed in 1 h 6 min with 89 markers, 78 of them shorts against the
 tiles' obstructions at their link pins (the hold stage left 102), and
 the final stage's one-corner reports read setup +2.4 ps at SS and hold
-+1.8 ps at FF, with 32 slew misses at SS (runs/complex_route_eleventh.rst).
-The sign-off figures above are still those of the hold stage's
-database; a whole sign-off run of the closing ECO's database is not yet
-recorded.
++1.8 ps at FF. Its whole `signoff run --record` (20:10 to 20:58, -j 8,
+runs/complex_route_eleventh.rst) passes slack for the first time
+(setup +2.4 ps, hold +1.8 ps; the check's only failing item asked for
+the pending row to be removed, which this commit does), with 24 checks
+passing, drc and clocks among them, and leaves open electrical (32 slew
+misses at SS against 86), routing (8 rule groups against 10, 3 shorts
+against 8), lvs (3 shorts against 5; wells on its 'tool:' row) and ir
+(VDD 4.39%, VSS 4.15%). The project's flat timing on it still fails
+(setup -25.8 ps on the long y link, hold -39.8 ps at FF on 187
+endpoints), and so does skew (core_clk 104.7 ps at SS, ring_clk 149.9 ps
+at FF).
 
 The project's flat timing budgets the ring_clk ports against a mean
 clock arrival 48 ps earlier than sign-off's, since it sees the tiles'
 ring registers and sign-off does not (`make timing-mean-arrival`); that
 accounts for its worst hold misses, which are ring_clk ports.
 
-Open (each is a row of signoff/pending, with the fifth build's figures):
-the complex's slack and skew (check-flat-timing, check-skew), from the
-clock spread on the route (120.6 ps at SS in the fifth build); slew misses; routing markers and the
+Open (each is a row of signoff/pending, with the figures of the closing
+ECO's database): flat timing and skew (check-flat-timing, check-skew),
+from the clock spread on the route (120.6 ps at SS) and the ring_clk port
+budgets; slew misses; routing markers and the
 lvs shorts in the strip's register block and at the tiles' link edges;
 sign-off's IR drop, under a macro power that the lock sets above the
 specification's; the lvs wells item, a 'tool:' row; the single-link
