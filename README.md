@@ -121,8 +121,8 @@ hold, signed off;
 the complex's floorplan, placement and power grid (sign-off's grid check passes on the fourth build); the complex's first whole sign-off run, with DRC passing on its 247 windows; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at dc64b36 passed, exit 0,
-in 1,454 s with an empty HOME, beside the closing ECO's route, above the
+coverage (a clean-checkout run of `.ci/run` at fa0aae6 passed, exit 0,
+in 1,271 s with an empty HOME, above the
 20-minute aim).
 
 The closing ECO stage (`make complex-close`) mends the last slew, setup
