@@ -231,9 +231,11 @@ $(COMPLEX_BUILD)/5_4_hold.odb: $(COMPLEX_BUILD)/5_4_hold.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/eco_hold.tcl || { rm -f $@; exit 1; }
 
 # closing ECO: slew, setup and hold on the extracted route, one corner a
-# session, with the touched nets routed again
-COMPLEX_CLOSE = mkdir -p $(COMPLEX_BUILD)/logs $(COMPLEX_BUILD)/reports && env $(COMPLEX_ROUTE_ENV) ECO_CLOSE_STEP=$(1) \
-                openroad -exit -no_init -threads $(COMPLEX_THREADS) -log $(COMPLEX_BUILD)/logs/5_5_$(1).log \
+# session, with the touched nets routed again; round 1 on the hold stage's
+# database, round 2 on round 1's, with the clock trim first
+COMPLEX_CLOSE = mkdir -p $(COMPLEX_BUILD)/logs $(COMPLEX_BUILD)/reports && \
+                env $(COMPLEX_ROUTE_ENV) ECO_CLOSE_STEP=$(1) ECO_CLOSE_ROUND=$(2) \
+                openroad -exit -no_init -threads $(COMPLEX_THREADS) -log $(COMPLEX_BUILD)/logs/$(3)_$(1).log \
                 $(COMPLEX_DIR)/eco_close.tcl || { rm -f $@; exit 1; }
 
 $(COMPLEX_BUILD)/5_5_close.inputs.sha: $(COMPLEX_BUILD)/5_4_hold.odb FORCE
@@ -242,10 +244,25 @@ $(COMPLEX_BUILD)/5_5_close.inputs.sha: $(COMPLEX_BUILD)/5_4_hold.odb FORCE
 
 $(COMPLEX_BUILD)/5_5_close.odb: $(COMPLEX_BUILD)/5_5_close.inputs.sha
 	rm -f $@ $(COMPLEX_BUILD)/5_5_slow.odb $(COMPLEX_BUILD)/5_5_plan.tcl $(COMPLEX_BUILD)/5_5_setup.tcl
-	$(call COMPLEX_CLOSE,extract)
-	$(call COMPLEX_CLOSE,plan)
-	$(call COMPLEX_CLOSE,slow)
-	$(call COMPLEX_CLOSE,fast)
+	$(call COMPLEX_CLOSE,extract,1,5_5)
+	$(call COMPLEX_CLOSE,plan,1,5_5)
+	$(call COMPLEX_CLOSE,slow,1,5_5)
+	$(call COMPLEX_CLOSE,fast,1,5_5)
+
+$(COMPLEX_BUILD)/5_6_close.inputs.sha: $(COMPLEX_BUILD)/5_5_close.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_5_close.odb $(COMPLEX_BUILD)/reports/5_5_route_drc.rpt \
+	  $(COMPLEX_DIR)/eco_close.tcl $(COMPLEX_DIR)/clock_trim.tcl \
+	  $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
+
+$(COMPLEX_BUILD)/5_6_close.odb: $(COMPLEX_BUILD)/5_6_close.inputs.sha
+	rm -f $@ $(COMPLEX_BUILD)/5_6_ring.odb $(COMPLEX_BUILD)/5_6_slow.odb $(COMPLEX_BUILD)/5_6_plan.tcl \
+	  $(COMPLEX_BUILD)/5_6_setup.tcl $(COMPLEX_BUILD)/5_6_clock_cells.tcl
+	$(call COMPLEX_CLOSE,extract,2,5_6)
+	$(call COMPLEX_CLOSE,ring,2,5_6)
+	$(call COMPLEX_CLOSE,slow,2,5_6)
+	$(call COMPLEX_CLOSE,plan,2,5_6)
+	$(call COMPLEX_CLOSE,table,2,5_6)
+	$(call COMPLEX_CLOSE,fast,2,5_6)
 
 COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 	  env $(COMPLEX_ROUTE_ENV) REPORT_CORNER=$$corner openroad -exit -no_init -threads $(COMPLEX_THREADS) \
@@ -254,8 +271,8 @@ COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 
 # fill and final views, on the closing ECO's database, then the one-corner
 # timing reports of the final database
-$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_5_close.odb FORCE
-	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_5_close.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
+$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_6_close.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_6_close.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
 	  $(COMPLEX_DIR)/corner_report.tcl $(COMPLEX_DIR)/network_complex.func.sdc
 
 $(COMPLEX_BUILD)/6_final.odb: $(COMPLEX_BUILD)/6_final.inputs.sha
@@ -335,7 +352,7 @@ complex-grt:       $(COMPLEX_BUILD)/5_1_grt.odb
 complex-route:     $(COMPLEX_BUILD)/5_2_route.odb
 complex-eco:       $(COMPLEX_BUILD)/5_3_eco.odb
 complex-hold:      $(COMPLEX_BUILD)/5_4_hold.odb
-complex-close:     $(COMPLEX_BUILD)/5_5_close.odb
+complex-close:     $(COMPLEX_BUILD)/5_6_close.odb
 complex-final:     $(COMPLEX_BUILD)/6_final.gds
 complex-routed-picture: $(COMPLEX_ROOT)/runs/complex_routed.png
 

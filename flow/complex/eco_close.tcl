@@ -10,21 +10,39 @@
 # final database with sign-off's parasitics reads -7.3 ps, so that gap is
 # not the corners', and its cause is not yet known.
 #
-# ECO_CLOSE_STEP picks the session:
-#   extract  parasitics of 5_4_hold.odb          -> 5_5_close.spef
-#   plan     FF: endpoints that miss hold, with the data pins of each
-#            worst path                          -> 5_5_plan.tcl
-#   slow     SS: drivers of slew misses and cells on setup misses sized
-#            up; the setup slack through each planned pin, and an HB1xp67's
-#            delay                               -> 5_5_slow.odb, 5_5_setup.tcl
+# ECO_CLOSE_ROUND picks the round: 1 (default) reads the hold stage's
+# 5_4_hold.odb and writes files named 5_5_*; 2 reads the first round's
+# 5_5_close.odb and writes 5_6_*. Below, P stands for that prefix.
+#
+# ECO_CLOSE_STEP picks the session. Round 1 runs extract, plan, slow and
+# fast; round 2 runs extract, ring, slow, plan, table and fast, so that
+# its plan sees the clock trim's and the slow session's edits.
+#   extract  parasitics of the input database    -> P_close.spef
+#   ring     round 2, FF: the clock trim of ring_clk (clock_trim.tcl)
+#                                                -> P_ring.odb, P_clock_cells.tcl
+#   plan     FF: endpoints under their hold margin, with the data pins of
+#            each worst path                     -> P_plan.tcl
+#   slow     SS: in round 2 first the clock trim of core_clk; drivers of
+#            slew misses sized up, or given a buffer where no size serves
+#            (round 2); cells on setup misses sized up; clock buffers
+#            ahead of leaves for setup; hold at SS (round 2); in round 1
+#            the setup table below               -> P_slow.odb, P_resized.tcl
+#   table    round 2, SS: the setup slack through each planned pin, and an
+#            HB1xp67's delay                     -> P_setup.tcl
 #   fast     FF: delay cells at the planned pins with setup room, the
 #            new and resized cells legalized with all others locked, and
-#            the touched nets routed again       -> 5_5_close.odb
+#            the touched nets routed again       -> P_close.odb
 #
 # Inputs (environment): COMPLEX_BUILD, COMPLEX_DIR, FLOW_COMMON,
-# PLATFORM_DIR, LIBS_SLOW, LIBS_FAST.
+# PLATFORM_DIR, LIBS_SLOW, LIBS_FAST, ECO_CLOSE_ROUND.
 set build $::env(COMPLEX_BUILD)
 set step  $::env(ECO_CLOSE_STEP)
+set eco_round [expr {[info exists ::env(ECO_CLOSE_ROUND)] ? $::env(ECO_CLOSE_ROUND) : 1}]
+switch -- $eco_round {
+  1 { set in 5_4_hold;  set prefix 5_5; set in_markers 5_4_route_drc.rpt }
+  2 { set in 5_5_close; set prefix 5_6; set in_markers 5_5_route_drc.rpt }
+  default { error "eco close: no round $eco_round" }
+}
 set reports $build/reports
 file mkdir $reports
 
@@ -37,10 +55,10 @@ set per_pin        4
 set delay_cell   HB1xp67_ASAP7_75t_R
 
 if {$step eq "extract"} {
-  read_db $build/5_4_hold.odb
+  read_db $build/$in.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/5_5_close.spef
+  write_spef $build/${prefix}_close.spef
   exit
 }
 
@@ -48,13 +66,76 @@ if {$step eq "extract"} {
 # One corner
 # ------------------------------------------------------------------
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set corner [expr {$step eq "slow" ? "slow" : "fast"}]
+set corner [expr {$step in {slow table} ? "slow" : "fast"}]
 foreach lib [expr {$corner eq "slow" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}] { read_liberty $lib }
-read_db [expr {$step eq "fast" ? "$build/5_5_slow.odb" : "$build/5_4_hold.odb"}]
+if {$eco_round == 2} {
+  switch -- $step {
+    ring    { set input $build/$in.odb }
+    slow    { set input $build/${prefix}_ring.odb }
+    default { set input $build/${prefix}_slow.odb }
+  }
+} else {
+  set input [dict get [list plan $build/$in.odb slow $build/$in.odb fast $build/${prefix}_slow.odb] $step]
+}
+read_db $input
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The parasitics before the SDC, so that the port budgets count from the
 # routed tree (as in eco.tcl).
-read_spef $build/5_5_close.spef
+# Round 2: the extraction predates this round's edits. A net whose pins a
+# new cell took over keeps, in the extraction, the pins it lost, and the
+# timer reads such a net wrongly: a session reading the slow session's
+# database put tile[1]'s core_clk pin 51 ps after the slow session's own
+# figure for it, and hold at SS 17 ps under. The nets of this round's new
+# cells and of the clock cells that the ring session rewired therefore go
+# unannotated in the later sessions (their wires are left out: new wires
+# are short, as each new cell stands at the pin it drives).
+proc edited_nets_spef {spef} {
+  set names {}
+  set cells {}
+  if {[file exists $::build/${::prefix}_clock_cells.tcl]} {
+    set file [open $::build/${::prefix}_clock_cells.tcl]
+    set cells [string trim [read $file]]
+    close $file
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {$name in $cells || [regexp {^(clock_trim|slew_close|hold_slow)_[0-9]+$} $name]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set names [$net getName] 1 }
+      }
+    }
+  }
+  if {![dict size $names]} { return $spef }
+  set filtered $::build/${::prefix}_close_$::step.spef
+  set in [open $spef]
+  set out [open $filtered w]
+  set map {}
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      if {[dict exists $names $name] || [dict exists $names [string map {\\ {}} $name]]} { dict set map "*$index" 1 }
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+      set skip [dict exists $map $key]
+      if {$skip} { incr dropped }
+    }
+    if {!$skip} { puts $out $line }
+    if {$skip && $line eq "*END"} { set skip 0 }
+  }
+  close $in
+  close $out
+  puts "eco close: $dropped of [dict size $names] edited nets lose their extraction in this session"
+  return $filtered
+}
+set block [ord::get_db_block]
+if {$eco_round == 2 && $step ne "ring"} {
+  set spef [edited_nets_spef $build/${prefix}_close.spef]
+  read_spef $spef
+  if {$spef ne "$build/${prefix}_close.spef"} { file delete $spef }
+} else {
+  read_spef $build/${prefix}_close.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(COMPLEX_DIR)/network_complex.func.sdc
 set_propagated_clock [all_clocks]
@@ -92,15 +173,159 @@ proc path_inputs {path} {
   return $pins
 }
 
+# A delay cell of the given master in front of a pin, named PREFIX_N with
+# the first N free, at the pin; and its removal.
+proc delay_in_front {iterm master prefix} {
+  if {![info exists ::delay_index($prefix)]} { set ::delay_index($prefix) 0 }
+  while {[$::block findInst "${prefix}_[incr ::delay_index($prefix)]"] ne "NULL"} {}
+  set name "${prefix}_$::delay_index($prefix)"
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $iterm connect $output
+  set box [$iterm getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+proc delay_undo {iterm cell} {
+  set net [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  $iterm disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  $iterm connect $net
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $cell
+}
+
+# FF hold margins of round 2, endpoint by endpoint. The project's flat
+# timing of the first round's database read hold at the tiles' edges up to
+# 11 ps worse than this session's tile views (tile to tile -8.2 ps, top to
+# tile -7.7 ps, tile to top -3.6 ps, where these sessions read 3 ps or
+# more), so a path that starts or ends at a tile keeps boundary_margin.
+# The port budgets count from the mean clock arrival of the registers that
+# a session sees: flat timing sees the tiles' registers too, and for
+# ring_clk, whose top registers arrive after the tiles', it takes the
+# inputs earlier (48 ps on the first round's database). A path from an
+# input port of a clock therefore keeps the hold margin plus the gap
+# between the top's mean arrival and the tiles' (pin plus the view's mean
+# insertion), where that gap exceeds port_gap_floor; for core_clk it was
+# 3.4 ps.
+set boundary_margin 12.0
+set port_gap_floor  10.0
+proc at_tile {pin} { return [string match {tile\[*\].router/*} [get_full_name $pin]] }
+proc port_margins {} {
+  uplevel #0 [list source $::env(COMPLEX_DIR)/clock_trim.tcl]
+  set margins {}
+  foreach clock {core_clk ring_clk} {
+    set arrivals [trim_arrivals $clock]
+    lassign [trim_tile_insertion $clock] inner_min inner_max
+    set top [trim_mean [dict values [dict get $arrivals top]]]
+    set tiles [trim_mean [lmap at [dict values [dict get $arrivals tiles]] {expr {$at + ($inner_min + $inner_max) / 2}}]]
+    set gap [expr {$top - $tiles}]
+    set margin [expr {$gap > $::port_gap_floor ? $::hold_margin + $gap : $::hold_margin}]
+    dict set margins $clock $margin
+    puts [format "eco close: %s top mean %.1f ps, tiles' mean %.1f ps, input port hold margin %.1f ps" $clock $top $tiles $margin]
+  }
+  return $margins
+}
+proc path_margin {path} {
+  if {$::eco_round != 2} { return $::hold_margin }
+  set start [get_property $path startpoint]
+  set end   [get_property $path endpoint]
+  if {[sta::Pin_is_top_level_port $start]} {
+    set clock [get_name [get_property $path startpoint_clock]]
+    if {[dict exists $::port_margins $clock]} { return [dict get $::port_margins $clock] }
+    return $::hold_margin
+  }
+  if {[at_tile $start] || [at_tile $end]} { return $::boundary_margin }
+  return $::hold_margin
+}
+proc largest_margin {} {
+  if {$::eco_round != 2} { return $::hold_margin }
+  return [tcl::mathfunc::max $::hold_margin $::boundary_margin {*}[dict values $::port_margins]]
+}
+
+# The setup slack at SS through each pin of the plan (and the extra pins
+# given), for the fast session's choice of where a delay cell may go, and
+# an HB1xp67's delay at SS -> P_setup.tcl. Round 1 writes it in the slow
+# session, round 2 in a session of its own after the plan.
+proc write_setup_table {extra_pins} {
+  # The setup slack through each pin of the plan, for the fast session's
+  # choice of where a delay cell may go.
+  set table [open $::build/${::prefix}_setup.tcl w]
+  puts $table "# setup slack at SS through each planned pin, after the sizing above"
+  set file [open $::build/${::prefix}_plan.tcl]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    foreach name [lindex $line 2] { dict set pins $name 1 }
+  }
+  close $file
+  dict for {name _} $extra_pins { dict set pins $name 1 }
+  dict for {name _} $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    puts $table [list $name [pin_slack $pin max]]
+  }
+  close $table
+
+  # An HB1xp67's delay at SS, from one in front of a planned pin: the
+  # largest rise in arrival over up to eight such pins, which the fast
+  # session counts against the setup room.
+  set master [[ord::get_db] findMaster $::delay_cell]
+  set cost 0.0
+  set tried 0
+  dict for {name _} $pins {
+    if {$tried >= 8} break
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set before [pin_slack $pin max]
+    if {$before > 1e5} continue
+    set cell [delay_in_front $iterm $master eco_close_probe]
+    set after [pin_slack $pin max]
+    delay_undo $iterm $cell
+    set cost [expr {max($cost, $before - $after)}]
+    incr tried
+  }
+  if {!$tried} { set cost 40.0 }
+  set out [open $::build/${::prefix}_setup.tcl a]
+  puts $out [list delay_cell_ss $cost]
+  close $out
+  puts [format "eco close: %s costs up to %.1f ps at SS (%d pins tried)" $::delay_cell $cost $tried]
+}
+
+# ------------------------------------------------------------------
+# ring (FF, round 2)
+# ------------------------------------------------------------------
+if {$step eq "ring"} {
+  if {$eco_round != 2} { error "eco close: the ring session belongs to round 2" }
+  source $::env(COMPLEX_DIR)/clock_trim.tcl
+  set cells [clock_trim ring_clk]
+  set file [open $build/${prefix}_clock_cells.tcl w]
+  puts $file $cells
+  close $file
+  close_report end
+  write_db $build/${prefix}_ring.odb
+  exit
+}
+
 # ------------------------------------------------------------------
 # plan (FF)
 # ------------------------------------------------------------------
 if {$step eq "plan"} {
-  set out [open $build/5_5_plan.tcl w]
-  puts $out "# endpoints under the $hold_margin ps hold margin at FF, with the data pins of the worst path"
+  if {$eco_round == 2} { set port_margins [port_margins] }
+  set out [open $build/${prefix}_plan.tcl w]
+  puts $out "# endpoints under their hold margin at FF, with the data pins of the worst path"
   set count 0
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+  foreach path [find_timing_paths -path_delay min -slack_max [largest_margin] \
                   -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= [path_margin $path]} continue
     set end [get_property $path endpoint]
     if {[sta::Pin_is_top_level_port $end]} {
       puts [format "eco close plan: output port %s at %.1f ps, left alone" [get_full_name $end] [get_property $path slack]]
@@ -111,6 +336,14 @@ if {$step eq "plan"} {
   }
   close $out
   puts "eco close plan: $count endpoints"
+  exit
+}
+
+# ------------------------------------------------------------------
+# table (SS, round 2)
+# ------------------------------------------------------------------
+if {$step eq "table"} {
+  write_setup_table {}
   exit
 }
 
@@ -151,10 +384,69 @@ proc net_slew {net} {
 if {$step eq "slow"} {
   set resized {}
 
+  # Round 2 trims core_clk first, at SS, and takes the ring session's
+  # clock cells into its list.
+  if {$eco_round == 2} {
+    source $::env(COMPLEX_DIR)/clock_trim.tcl
+    foreach name [clock_trim core_clk] { dict set resized $name 1 }
+    set file [open $build/${prefix}_clock_cells.tcl]
+    foreach name [string trim [read $file]] { dict set resized $name 1 }
+    close $file
+  }
+
+  # Round 2: where no larger size of the driver serves, a buffer beside
+  # the driver takes all its loads. Its output net carries the old net's
+  # wire capacitance as a lumped load (from report_net). The driver's net,
+  # now a short one to the buffer, keeps its old parasitics in this
+  # session, so its setup figure errs late and its slew is not judged.
+  # The buffer stays where its net comes under the target and the setup
+  # through the driver keeps the margin or does not fall.
+  proc split_net {name driver setup_before} {
+    utl::teeStringBegin
+    report_net -digits 4 $name
+    set text [utl::teeStringEnd]
+    if {![regexp {Wire capacitance:\s*([0-9.]+)} $text -> wire_cap]} {
+      error "eco close: no wire capacitance in report_net for $name"
+    }
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set drive [lindex [sta::sta_to_db_pin $driver] 0]
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength [$net getBTerms]] || ![llength $loads]} { return "" }
+    set box [$drive getBBox]
+    set location [list [$box xMin] [$box yMin]]
+    foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      while {[$::block findInst "slew_close_[incr ::slew_index]"] ne "NULL"} {}
+      set cell_name "slew_close_$::slew_index"
+      set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $cell_name]
+      set output [odb::dbNet_create $::block ${cell_name}_net]
+      foreach iterm $loads { $iterm disconnect; $iterm connect $output }
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      $cell setLocation {*}$location
+      $cell setPlacementStatus PLACED
+      set_load $wire_cap [get_nets ${cell_name}_net]
+      set slew [net_slew [get_nets ${cell_name}_net]]
+      set setup [pin_slack $driver max]
+      if {$slew <= $::slew_target && ($setup >= $::setup_margin || $setup >= $setup_before)} {
+        puts [format "eco close slew: %s takes %s (%s, %d loads, %.2f fF of wire), %.1f ps" \
+          $name $cell_name $master [llength $loads] $wire_cap $slew]
+        return $cell_name
+      }
+      foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+      [$cell findITerm A] disconnect
+      [$cell findITerm Y] disconnect
+      odb::dbNet_destroy $output
+      odb::dbInst_destroy $cell
+    }
+    return ""
+  }
+  set slew_index 0
+
   # Slew: the driver of each net with a pin over the target takes the
   # smallest larger size that brings the net under it and costs the
   # setup through the driver nothing below the margin.
-  set violators $reports/5_5_slew_before.rpt
+  set violators $reports/${prefix}_slew_before.rpt
   report_check_types -max_slew -violators > $violators
   set nets {}
   set file [open $violators]
@@ -184,6 +476,15 @@ if {$step eq "slow"} {
     }
     if {$chosen eq ""} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      if {$eco_round == 2} {
+        set split [split_net $name $driver $setup_before]
+        if {$split ne ""} {
+          dict set resized $split 1
+          dict set resized [get_full_name $inst] 1
+          incr fixed
+          continue
+        }
+      }
       lappend left $name
       puts [format "eco close slew: %s (%s, %s) stays at %.1f ps" $name [get_full_name $inst] $master $before]
       continue
@@ -331,70 +632,60 @@ if {$step eq "slow"} {
     }
   }
   puts [format "eco close skew: %d leaves pushed, setup %.1f ps" [dict size $pushed] [worst max]]
-  report_check_types -max_slew -violators > $reports/5_5_slew_after.rpt
+  report_check_types -max_slew -violators > $reports/${prefix}_slew_after.rpt
 
-  # The setup slack through each pin of the plan, for the fast session's
-  # choice of where a delay cell may go.
-  set table [open $build/5_5_setup.tcl w]
-  puts $table "# setup slack at SS through each planned pin, after the sizing above"
-  set file [open $build/5_5_plan.tcl]
-  set pins {}
-  foreach line [split [read $file] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    foreach name [lindex $line 2] { dict set pins $name 1 }
+  # Round 2: hold at SS. A clock pad delays its tile's capture more at SS
+  # than at FF, so hold into a padded tile can miss at SS while FF holds.
+  # Each endpoint under the margin takes delay cells on the pins of its
+  # worst path, those with the most setup room first, up to per_pin a pin;
+  # a cell stays where the endpoint gains and the setup through the pin
+  # keeps the margin.
+  if {$eco_round == 2} {
+    set master [[ord::get_db] findMaster $delay_cell]
+    set slow_added 0
+    set slow_short 0
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if {[sta::Pin_is_top_level_port $end]} continue
+      dict set ends [get_full_name $end] [path_inputs $path]
+    }
+    dict for {end_name pins} $ends {
+      set end [get_pins $end_name]
+      set ranked [lsort -real -decreasing -index 0 [lmap name $pins {list [pin_slack [get_pins $name] max] $name}]]
+      foreach entry $ranked {
+        lassign $entry room name
+        if {[endpoint_slack $end min] >= $hold_margin} break
+        set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+        for {set n 1} {$n <= $per_pin} {incr n} {
+          set hold [endpoint_slack $end min]
+          if {$hold >= $hold_margin} break
+          set cell [delay_in_front $iterm $master hold_slow]
+          if {[endpoint_slack $end min] <= $hold || [pin_slack [get_pins $name] max] < $setup_margin} {
+            delay_undo $iterm $cell
+            break
+          }
+          dict set resized [$cell getName] 1
+          incr slow_added
+        }
+      }
+      set hold [endpoint_slack $end min]
+      if {$hold < $hold_margin} {
+        incr slow_short
+        puts [format "eco close hold SS: %s left at %.1f ps" $end_name $hold]
+      }
+    }
+    puts [format "eco close hold SS: %d endpoints under the %s ps margin, %d delay cells, %d left short; setup %.1f ps, hold %.1f ps" \
+      [dict size $ends] $hold_margin $slow_added $slow_short [worst max] [worst min]]
   }
-  close $file
-  dict for {name _} $extra_pins { dict set pins $name 1 }
-  dict for {name _} $pins {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    puts $table [list $name [pin_slack $pin max]]
-  }
-  close $table
 
-  # An HB1xp67's delay at SS, from one in front of a planned pin: the
-  # largest rise in arrival over up to eight such pins, which the fast
-  # session counts against the setup room.
-  set master [[ord::get_db] findMaster $delay_cell]
-  set cost 0.0
-  set tried 0
-  dict for {name _} $pins {
-    if {$tried >= 8} break
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    set before [pin_slack $pin max]
-    if {$before > 1e5} continue
-    set net [$iterm getNet]
-    set cell [odb::dbInst_create $block $master eco_close_probe]
-    set out  [odb::dbNet_create $block eco_close_probe_net]
-    $iterm disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    $iterm connect $out
-    set box [$iterm getBBox]
-    $cell setLocation [$box xMin] [$box yMin]
-    set after [pin_slack $pin max]
-    $iterm disconnect
-    [$cell findITerm A] disconnect
-    [$cell findITerm Y] disconnect
-    $iterm connect $net
-    odb::dbNet_destroy $out
-    odb::dbInst_destroy $cell
-    set cost [expr {max($cost, $before - $after)}]
-    incr tried
-  }
-  if {!$tried} { set cost 40.0 }
-  set out [open $build/5_5_setup.tcl a]
-  puts $out [list delay_cell_ss $cost]
-  close $out
-  puts [format "eco close: %s costs up to %.1f ps at SS (%d pins tried)" $delay_cell $cost $tried]
+  if {$eco_round != 2} { write_setup_table $extra_pins }
 
-  set out [open $build/5_5_resized.tcl w]
+  set out [open $build/${prefix}_resized.tcl w]
   puts $out [dict keys $resized]
   close $out
   close_report end
-  write_db $build/5_5_slow.odb
+  write_db $build/${prefix}_slow.odb
   exit
 }
 
@@ -402,14 +693,14 @@ if {$step eq "slow"} {
 # fast (FF)
 # ------------------------------------------------------------------
 set setup {}
-set file [open $build/5_5_setup.tcl]
+set file [open $build/${prefix}_setup.tcl]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   dict set setup [lindex $line 0] [lindex $line 1]
 }
 close $file
 set cost [dict get $setup delay_cell_ss]
-set file [open $build/5_5_resized.tcl]
+set file [open $build/${prefix}_resized.tcl]
 set resized {}
 # the timer's names to the database's, which escape brackets
 foreach name [string trim [read $file]] {
@@ -424,18 +715,23 @@ close $file
 # and the endpoint's hold is under the margin. Pins with the most room go
 # first.
 set master [[ord::get_db] findMaster $delay_cell]
+if {$eco_round == 2} { set port_margins [port_margins] }
 set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+set margins {}
+foreach path [find_timing_paths -path_delay min -slack_max [largest_margin] -group_path_count 100000 -endpoint_path_count 1] {
   set end [get_property $path endpoint]
   if {[sta::Pin_is_top_level_port $end]} continue
+  set margin [path_margin $path]
+  if {[get_property $path slack] >= $margin} continue
   dict set ends [get_full_name $end] [path_inputs $path]
+  dict set margins [get_full_name $end] $margin
 }
 set added {}
 set edited_nets {}
-set index 0
 set short 0
 dict for {end_name pins} $ends {
   set end [get_pins $end_name]
+  set margin [dict get $margins $end_name]
   set ranked {}
   foreach name $pins {
     if {![dict exists $setup $name]} continue
@@ -445,31 +741,17 @@ dict for {end_name pins} $ends {
   foreach entry $ranked {
     lassign $entry room name
     set hold [endpoint_slack $end min]
-    if {$hold >= $hold_margin} break
+    if {$hold >= $margin} break
     set pin [get_pins $name]
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     for {set n 1} {$n <= $per_pin} {incr n} {
       set hold [endpoint_slack $end min]
-      if {$hold >= $hold_margin} break
+      if {$hold >= $margin} break
       if {$room - $n * $cost < $setup_margin} break
       set net [$iterm getNet]
-      while {[$block findInst "hold_close_[incr index]"] ne "NULL"} {}
-      set cell [odb::dbInst_create $block $master "hold_close_$index"]
-      set out  [odb::dbNet_create $block "hold_close_${index}_net"]
-      $iterm disconnect
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $out
-      $iterm connect $out
-      set box [$iterm getBBox]
-      $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $cell setPlacementStatus PLACED
+      set cell [delay_in_front $iterm $master hold_close]
       if {[endpoint_slack $end min] <= $hold} {
-        $iterm disconnect
-        [$cell findITerm A] disconnect
-        [$cell findITerm Y] disconnect
-        $iterm connect $net
-        odb::dbNet_destroy $out
-        odb::dbInst_destroy $cell
+        delay_undo $iterm $cell
         break
       }
       lappend added [$cell getName]
@@ -477,18 +759,70 @@ dict for {end_name pins} $ends {
     }
   }
   set hold [endpoint_slack $end min]
-  if {$hold < $hold_margin} {
+  if {$hold < $margin} {
     incr short
-    puts [format "eco close hold: %s left at %.1f ps" $end_name $hold]
+    puts [format "eco close hold: %s left at %.1f ps (margin %.1f ps)" $end_name $hold $margin]
   }
 }
-puts "eco close hold: [dict size $ends] endpoints under the $hold_margin ps margin, [llength $added] delay cells, $short left short"
+puts "eco close hold: [dict size $ends] endpoints under their margin, [llength $added] delay cells, $short left short"
 
 # ------------------------------------------------------------------
 # Legalization and route
 # ------------------------------------------------------------------
-# Only the new and the resized cells move; every other cell is locked.
-set moving [concat $added $resized]
+# Round 2: a cell on a net of the input's route markers that stands
+# within edge_gap um outside a tile's edge steps edge_step um away from it,
+# so that the wires into the tile's link pins have room to reach them on
+# M4 (the first round's markers against the tiles' obstructions were at
+# delay cells 1.2 um from tile[7]'s edge).
+set edge_gap  2.5
+set edge_step 3.0
+set stepped {}
+if {$eco_round == 2} {
+  set dbu [$block getDbUnitsPerMicron]
+  set marker_nets {}
+  set file [open $reports/$in_markers]
+  foreach line [split [read $file] \n] {
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $line] { dict set marker_nets [string map {\\ {}} $name] 1 }
+  }
+  close $file
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "router_tile"} { lappend tiles [$inst getBBox] }
+  }
+  set gap  [expr {round($edge_gap * $dbu)}]
+  set step_dbu [expr {round($edge_step * $dbu)}]
+  dict for {name _} $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+      if {[dict exists $stepped [$inst getName]]} continue
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      foreach tile $tiles {
+        set dx 0; set dy 0
+        set beside [expr {[$box yMax] > [$tile yMin] && [$box yMin] < [$tile yMax]}]
+        set above  [expr {[$box xMax] > [$tile xMin] && [$box xMin] < [$tile xMax]}]
+        if {$beside && [$box xMin] >= [$tile xMax] && [$box xMin] - [$tile xMax] < $gap} { set dx $step_dbu }
+        if {$beside && [$box xMax] <= [$tile xMin] && [$tile xMin] - [$box xMax] < $gap} { set dx [expr {-$step_dbu}] }
+        if {$above && [$box yMin] >= [$tile yMax] && [$box yMin] - [$tile yMax] < $gap} { set dy $step_dbu }
+        if {$above && [$box yMax] <= [$tile yMin] && [$tile yMin] - [$box yMax] < $gap} { set dy [expr {-$step_dbu}] }
+        if {$dx == 0 && $dy == 0} continue
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        dict set stepped [$inst getName] 1
+        puts [format "eco close: %s steps %.1f um, %.1f um from a tile's edge" [$inst getName] \
+          [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+        break
+      }
+    }
+  }
+  puts "eco close: [dict size $stepped] cells step away from the tiles' edges"
+}
+
+# Only the new, the resized and the stepped cells move; every other cell
+# is locked.
+set moving [concat $added $resized [dict keys $stepped]]
 set status {}
 set where {}
 foreach inst [$block getInsts] {
@@ -517,8 +851,9 @@ global_connect
 # rerouted among the fixed wires of the dense strip, those high-fanout nets
 # left 724 markers where the hold stage had left 102, and the route still
 # stopped once with DRT-1231. A pin without an access point is now left
-# to the retry below.
-foreach name $resized {
+# to the retry below. The cells stepped away from the tiles' edges count
+# as moved.
+foreach name [concat $resized [dict keys $stepped]] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set edited_nets [$net getName] 1 }
@@ -538,8 +873,8 @@ foreach inst [$block getInsts] {
 # too, so that they get new guides (the shorts against the tiles'
 # obstructions at their link pins and against the V6 strap vias).
 set marked 0
-if {![file exists $reports/5_4_route_drc.rpt]} { error "eco close: no marker report of the hold stage" }
-set file [open $reports/5_4_route_drc.rpt]
+if {![file exists $reports/$in_markers]} { error "eco close: no marker report $in_markers of the stage before" }
+set file [open $reports/$in_markers]
 foreach line [split [read $file] \n] {
   if {![string match "*srcs:*" $line]} continue
   foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
@@ -595,7 +930,7 @@ dict for {name _} $edited_nets {
 }
 puts "eco close: $remade nets without guides made again"
 global_route -end_incremental -allow_congestion -congestion_iterations 3 \
-  -congestion_report_file $reports/5_5_congestion.rpt
+  -congestion_report_file $reports/${prefix}_congestion.rpt
 # no wire above M7, as in detail_route.tcl
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
@@ -621,7 +956,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the whole route (on the fifth build, tile[7].eject.skid_flit[47] SE in
 # round 0 and core_reset.synchronizer.first SI in round 2, both on nets
 # that still had their old wire; routed from scratch, both passed).
-set access_file $reports/5_5_access_nets.txt
+set access_file $reports/${prefix}_access_nets.txt
 if {[file exists $access_file]} {
   set file [open $access_file]
   foreach name [split [string trim [read $file]] \n] {
@@ -636,7 +971,7 @@ set routed 0
 for {set try 1} {$try <= 5 && !$routed} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route \
-                       -output_drc           $reports/5_5_route_drc.rpt \
+                       -output_drc           $reports/${prefix}_route_drc.rpt \
                        -drc_report_iter_step 4 \
                        -droute_end_iter      16 \
                        -verbose 1} message]
@@ -668,16 +1003,16 @@ if {[llength $unrouted]} {
   error "eco close: [llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 9]"
 }
 source $::env(FLOW_COMMON)/route_markers.tcl
-puts "eco close: router violations [route_markers $reports/5_5_route_drc.rpt]"
+puts "eco close: router violations [route_markers $reports/${prefix}_route_drc.rpt]"
 # Timing here reads the old nets' parasitics and none on the new ones;
 # the final stage extracts the new route and reports.
 close_report end
 # The first run of this stage stopped here on a Tcl error ('invalid command
 # name "new"') without a trace; the trace is printed, and the database is
 # then written by the command underneath write_db.
-if {[catch {write_db $build/5_5_close.odb} message]} {
+if {[catch {write_db $build/${prefix}_close.odb} message]} {
   puts "eco close: write_db failed: $message"
   puts $::errorInfo
-  ord::write_db_cmd $build/5_5_close.odb
+  ord::write_db_cmd $build/${prefix}_close.odb
 }
-if {![file exists $build/5_5_close.odb]} { error "eco close: no database written" }
+if {![file exists $build/${prefix}_close.odb]} { error "eco close: no database written" }

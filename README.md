@@ -188,7 +188,7 @@ The project needs these tools, installed on the machine:
 | `make complex-place` | the complex from RTL to detailed placement in `build/complex/` |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final` | the tile's clock tree, global route, detailed route, flavour-swap ECO, fill, views and GDS |
 | `make complex-cts`, `complex-grt`, `complex-route`, `complex-eco`, `complex-hold`, `complex-final` | the complex's clock tree, global route (clock nets first, then the signal nets; hold delay cells), detailed route, flavour-swap ECO, hold delay cells with the touched nets routed again, fill, views and GDS |
-| `make complex-close`, `complex-corner-reports` | the closing ECO on the hold stage's database, in the chain ahead of `complex-final` (slew and setup sizing, clock buffers ahead of leaves, hold delay cells, one corner a session, the touched nets routed again), and the one-corner timing reports of the final database, which `complex-final` also runs |
+| `make complex-close`, `complex-corner-reports` | the closing ECO, in the chain ahead of `complex-final`, one corner a session: round 1 on the hold stage's database (slew and setup sizing, clock buffers ahead of leaves, hold delay cells, the touched nets routed again), round 2 on round 1's (the clock trim of ring_clk and core_clk, slew buffers where no size serves, hold at SS and at FF with wider margins at the tiles' edges and the ring_clk ports), and the one-corner timing reports of the final database, which `complex-final` also runs |
 | `make timing-mean-arrival` | a diagnostic: the mean clock arrival of the top's and the tiles' registers in the flat complex at FF, against which the SDC sets the port budgets |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
 | `make check-scan-tile`, `check-reset`, `check-flat-timing`, `check-skew`, `check-slvt`, `check-utilization`, `check-power`, `check-ir` | the project's own checks of what sign-off does not measure |
