@@ -264,6 +264,13 @@ $(COMPLEX_BUILD)/5_6_close.odb: $(COMPLEX_BUILD)/5_6_close.inputs.sha
 	$(call COMPLEX_CLOSE,table,2,5_6)
 	$(call COMPLEX_CLOSE,fast,2,5_6)
 
+# Vt swaps for the slew misses of round 2's route, with no new wire
+$(COMPLEX_BUILD)/5_7_vt.inputs.sha: $(COMPLEX_BUILD)/5_6_close.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_6_close.odb $(COMPLEX_DIR)/eco_vt.tcl $(COMPLEX_DIR)/network_complex.func.sdc
+
+$(COMPLEX_BUILD)/5_7_vt.odb: $(COMPLEX_BUILD)/5_7_vt.inputs.sha
+	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/eco_vt.tcl || { rm -f $@; exit 1; }
+
 COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 	  env $(COMPLEX_ROUTE_ENV) REPORT_CORNER=$$corner openroad -exit -no_init -threads $(COMPLEX_THREADS) \
 	    -log $(COMPLEX_BUILD)/logs/6_final_$$corner.log $(COMPLEX_DIR)/corner_report.tcl || exit 1; \
@@ -271,8 +278,8 @@ COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 
 # fill and final views, on the closing ECO's database, then the one-corner
 # timing reports of the final database
-$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_6_close.odb FORCE
-	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_6_close.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
+$(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_7_vt.odb FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_7_vt.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
 	  $(COMPLEX_DIR)/corner_report.tcl $(COMPLEX_DIR)/network_complex.func.sdc
 
 $(COMPLEX_BUILD)/6_final.odb: $(COMPLEX_BUILD)/6_final.inputs.sha
@@ -352,7 +359,7 @@ complex-grt:       $(COMPLEX_BUILD)/5_1_grt.odb
 complex-route:     $(COMPLEX_BUILD)/5_2_route.odb
 complex-eco:       $(COMPLEX_BUILD)/5_3_eco.odb
 complex-hold:      $(COMPLEX_BUILD)/5_4_hold.odb
-complex-close:     $(COMPLEX_BUILD)/5_6_close.odb
+complex-close:     $(COMPLEX_BUILD)/5_7_vt.odb
 complex-final:     $(COMPLEX_BUILD)/6_final.gds
 complex-routed-picture: $(COMPLEX_ROOT)/runs/complex_routed.png
 

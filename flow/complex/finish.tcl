@@ -5,7 +5,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach lib $::env(LIBS_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(LIBS_FAST) { read_liberty -corner fast $lib }
-read_db $::env(COMPLEX_BUILD)/5_6_close.odb
+read_db $::env(COMPLEX_BUILD)/5_7_vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(COMPLEX_SDC)
 source $::env(COMPLEX_REPORT)
