@@ -269,7 +269,12 @@ $(COMPLEX_BUILD)/5_7_vt.inputs.sha: $(COMPLEX_BUILD)/5_6_close.odb FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_6_close.odb $(COMPLEX_DIR)/eco_vt.tcl $(COMPLEX_DIR)/network_complex.func.sdc
 
 $(COMPLEX_BUILD)/5_7_vt.odb: $(COMPLEX_BUILD)/5_7_vt.inputs.sha
-	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/eco_vt.tcl || { rm -f $@; exit 1; }
+	rm -f $@ $(COMPLEX_BUILD)/5_7_vt.spef
+	mkdir -p $(COMPLEX_BUILD)/logs $(COMPLEX_BUILD)/reports
+	env $(COMPLEX_ROUTE_ENV) VT_STEP=extract openroad -exit -no_init -threads $(COMPLEX_THREADS) \
+	  -log $(COMPLEX_BUILD)/logs/5_7_vt_extract.log $(COMPLEX_DIR)/eco_vt.tcl || { rm -f $@; exit 1; }
+	env $(COMPLEX_ROUTE_ENV) VT_STEP=swap openroad -exit -no_init -threads $(COMPLEX_THREADS) \
+	  -log $(COMPLEX_BUILD)/logs/5_7_vt.log $(COMPLEX_DIR)/eco_vt.tcl || { rm -f $@; exit 1; }
 
 COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 	  env $(COMPLEX_ROUTE_ENV) REPORT_CORNER=$$corner openroad -exit -no_init -threads $(COMPLEX_THREADS) \

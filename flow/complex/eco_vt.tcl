@@ -13,23 +13,31 @@
 # loads (BUFx4f, chosen on a lumped wire load) left the net at 333.7 ps
 # after its route, where the flop alone had given 324.9 ps.
 #
+# The extraction runs in a session of its own (VT_STEP=extract): the
+# extractor drops the router's patches from the database it reads, so a
+# database written after it lost them, and sign-off's routing check then
+# found some 8,800 corner-spacing misses on M2 to M7 and its lvs check
+# wires of the database missing from the GDS.
+#
 # Inputs (environment): COMPLEX_BUILD, COMPLEX_DIR, PLATFORM_DIR,
-# LIBS_SLOW.                                  -> 5_7_vt.odb
+# LIBS_SLOW, VT_STEP (extract or swap).  -> 5_7_vt.spef, 5_7_vt.odb
 set build $::env(COMPLEX_BUILD)
 set reports $build/reports
 set slew_target 300
 set slew_limit  320
 set hold_margin 3
 
+if {$::env(VT_STEP) eq "extract"} {
+  read_db $build/5_6_close.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/5_7_vt.spef
+  exit
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(LIBS_SLOW) { read_liberty $lib }
 read_db $build/5_6_close.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $build/5_7_vt.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+read_spef $build/5_7_vt.spef
 set ::clock_tree_built 1
 read_sdc $::env(COMPLEX_DIR)/network_complex.func.sdc
 set_propagated_clock [all_clocks]
