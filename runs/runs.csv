@@ -78,3 +78,5 @@ complex_final_v9,network_complex,final,50070fc,-19.7,-68.2,-11.3,,102,6282.1,480
 complex_signoff_t5_v9,network_complex,signoff,50070fc,-21.1,,-10.7,,102,,,signoff --only timing -j 10 on complex_final_v9 (1243 s): pass parasitics corners exceptions constrained sdc clocks; open slack (6 setup endpoints; 24 hold at FF) electrical (86 slew at SS 4 at TT 1 at FF; no capacitance miss)
 complex_close_v10,network_complex,close,e01389f,2.4,,1.8,,89,6287.0,48141,closing ECO third run on the fifth build (fast session by hand; 8 threads): 63 delay cells 39 resized cells 3 clock buffers; 219 nets routed again with new guides; 89 markers (78 shorts against tile obstructions at link pins); one-corner final reports: setup SS +2.4 ps hold FF +1.8 ps; 32 slew misses at SS
 complex_signoff_v10,network_complex,signoff,e01389f,2.4,,1.8,,89,6287.1,,whole signoff run --record -j 8 on complex_close_v10 (2749 s): 24 pass incl. slack items drc clocks parasitics; open electrical (32 slew SS) routing (8 rule groups 3 shorts) lvs (3 shorts; wells tool row) ir (VDD 4.39% VSS 4.15%)
+complex_close_v11,network_complex,close,e1994ef,2.3,,1.9,,82,6307.9,48496,closing ECO round 2 on the fifth build (8 threads) and Vt swaps: ring_clk and core_clk trim (4 leaves retapped; 10 ring and 3 core pads); 4 slew buffers; 322 delay cells with 12 ps margin at tile edges and 48.7 ps at ring_clk ports; 2066 nets routed again; 82 markers; 2 Vt swaps; one-corner final: setup SS +2.3 ps hold SS +11.1 ps hold FF +1.9 ps; no slew miss
+complex_signoff_v11,network_complex,signoff,e1994ef,2.3,,1.9,,82,6308,,whole signoff run --record -j 8 on complex_close_v11 (3347 s): 25 pass incl. electrical slack drc clocks parasitics; open routing (9 rule groups 89 markers 3 shorts) lvs (3 shorts; wells tool row) ir (VDD 4.39% VSS 4.15%); check-skew passes (core_clk 95.9 ps SS ring_clk 82.7 ps FF); flat timing fails (setup -26.4 ps SS; hold -4.2 ps FF -4.6 ps SS)

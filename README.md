@@ -21,7 +21,7 @@ setup slack (+2.1 ps), hold slack (+0.96 ps), cell area and power of the
 first signed-off run at e296bb4 (runs/complex_route_eighth.rst,
 runs/complex_route_fourth.rst).
 
-The complex's latest routed database is the fourth build, rebuilt from an
+The complex's fourth build was rebuilt from an
 empty folder (placement on the scripts of da8e656, clock tree and later
 stages of f8907a1, 12 threads; runs/complex_route_eighth.rst). Its
 detailed route left 111 markers; the swap ECO took setup from -94.5 to
@@ -101,7 +101,7 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +2.1 ps, worst hold +0.96 ps | `router_tile.pins` |
 | Tile clock skew | 80 ps | 51.8 ps at SS | `router_tile.pins` |
-| Complex skew and timing | 100 ps, met | not met: closing ECO's database (fifth build), sign-off: setup +2.4 ps, hold +1.8 ps, slack passes; flat timing setup -25.8 ps on the long y link, hold -39.8 ps at FF (ring_clk port budgets); core_clk spread 104.7 ps at SS, ring_clk 149.9 ps at FF (`check-skew`) ; fourth build, sign-off: setup -17.0 ps at SS, hold -14.6 ps at FF | runs/complex_route_eleventh.rst, runs/complex_route_ninth.rst |
+| Complex skew and timing | 100 ps, met | skew met, timing not: closing ECO's second round (fifth build), sign-off: setup +2.3 ps, hold +1.9 ps, slack passes; `check-skew` passes (core_clk 95.9 ps at SS, ring_clk 82.7 ps at FF); flat timing setup -26.4 ps on the long y link, hold -4.2 ps at FF and -4.6 ps at SS into clock-padded tiles ; first round: core_clk 104.7 ps, ring_clk 149.9 ps, flat hold -39.8 ps | runs/complex_route_twelfth.rst, runs/complex_route_eleventh.rst |
 | SLVT share | at most 28% of cells | tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,883 at synthesis (26% over the estimate at the lowest EJECT_DEPTH), 34,950 placed | runs/tile_size.rst, `router_tile.pins` |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
@@ -109,7 +109,7 @@ below.
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.48% (3.357 mV), fed at the 156 crossings of the complex's M7 pairs a net | `router_tile.pins` ir |
 | Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: tile 0.564% VDD, 0.599% VSS; complex 2.214% and 2.243% (share 2.25% at 1.25 times); 2.779% and 2.841% in all, pass. Sign-off's ir on the same build: VDD 4.38%, VSS 4.14% against 1.8%, with each queue macro at 8.56 mW (Liberty plus the locked 3.0 mW) against the specification's 3 mW; at 3 mW a macro a diagnostic reads 1.76% and 1.85% | `check-ir`, `network_complex` ir, runs/complex_route_ninth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile.pins` |
-| Complex routing | no overflow, clean | closing ECO's database (fifth build): 89 router markers, 8 failing rule groups and 3 shorts at sign-off; fourth build: 223 overflow at global route, 111 markers, 16 rule groups and 21 shorts | runs/complex_route_eleventh.rst, runs/complex_route_eighth.rst |
+| Complex routing | no overflow, clean | closing ECO's second round (fifth build): 82 router markers, 9 failing rule groups (89 markers, 74 of them shorts against the tiles' obstructions at link pins) and 3 shorts at sign-off; first round: 89 markers, 8 groups, 3 shorts; fourth build: 223 overflow at global route, 111 markers | runs/complex_route_twelfth.rst, runs/complex_route_eleventh.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows (clock-tree database of c17102b); complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface and review table; RTL of both levels at
@@ -119,6 +119,9 @@ constraints of both levels in both modes; the tile from RTL to GDS by
 make with scan, clock tree, route and a flavour-swap ECO for setup and
 hold, signed off;
 the complex's floorplan, placement and power grid (sign-off's grid check passes on the fourth build); the complex's first whole sign-off run, with DRC passing on its 247 windows; the
+clock skew within 100 ps across the complex and 80 ps in each tile, at SS
+and FF (`check-skew` on the closing ECO's second round); sign-off's
+slack, electrical, clocks, parasitics and drc checks on the complex; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
 coverage (a clean-checkout run of `.ci/run` at fa0aae6 passed, exit 0,
@@ -150,19 +153,53 @@ against 8), lvs (3 shorts against 5; wells on its 'tool:' row) and ir
 endpoints), and so does skew (core_clk 104.7 ps at SS, ring_clk 149.9 ps
 at FF).
 
-The project's flat timing budgets the ring_clk ports against a mean
+The project's flat timing budgeted the ring_clk ports against a mean
 clock arrival 48 ps earlier than sign-off's, since it sees the tiles'
 ring registers and sign-off does not (`make timing-mean-arrival`); that
-accounts for its worst hold misses, which are ring_clk ports.
+accounted for its worst hold misses on the first round, which were
+ring_clk ports.
+
+A second closing round (stage 5_6, commit 63a6a3c) and a Vt-swap stage
+(5_7, commit e1994ef) followed, on the fifth build
+(runs/complex_route_twelfth.rst). The round trims both clocks on the
+routed database: the four ring reset synchronizers that hung 300 um
+from their leaf now take their clock from the ring branches of tile[3]
+and tile[4] beside them, and the early tiles' clock pins take pad
+buffers (ring_clk at tile[0], [1], [6] and [7]; core_clk at tile[1],
+[2] and [6]). It gives a buffer to the four nets whose drivers had no
+larger size, repairs hold at SS, and at FF keeps 12 ps of hold margin
+on paths at the tiles' edges and 48.7 ps on the ring_clk input ports,
+the gap between the two references above. Its route (1 h 8 min) left 82
+markers against 89; the Vt swaps then took the last two slew misses
+under the limit with no new wire. The final stage's one-corner reports
+read setup +2.3 ps and hold +11.1 ps at SS, hold +1.9 ps at FF and no
+slew miss. Its whole `signoff run --record` (3,347 s, -j 8)
+passes 25 checks, electrical among them for the first time (no slew
+miss at any corner), with slack (setup +2.3 ps, hold +1.9 ps), drc,
+clocks and parasitics; its only failing item asked for the electrical
+pending row to be removed, which this commit does. Routing (9 rule
+groups, 89 markers, 3 shorts), lvs (3 shorts; wells on its 'tool:' row)
+and ir (VDD 4.39%, VSS 4.15%) stay open.
+The project's skew check now passes on it (core_clk 95.9 ps at SS and
+86.8 ps at FF, ring_clk 74.4 ps at SS and 82.7 ps at FF, each tile's
+spread within 80 ps). Flat timing still fails, by less: hold -4.2 ps at
+FF on 40 endpoints (against -39.8 ps on 187) and -4.6 ps at SS on 19,
+all where tiles took clock pads, and setup -26.4 ps at SS on the long y
+link (against -25.8 ps).
 
 Open (each is a row of signoff/pending, with the figures of the closing
-ECO's database): flat timing and skew (check-flat-timing, check-skew),
-from the clock spread on the route (120.6 ps at SS) and the ring_clk port
-budgets; slew misses; routing markers and the
-lvs shorts in the strip's register block and at the tiles' link edges;
-sign-off's IR drop, under a macro power that the lock sets above the
-specification's; the lvs wells item, a 'tool:' row; the single-link
-deflection limit of the livelock argument (review 3.1).
+ECO's second round): flat timing (check-flat-timing): the long y link's
+setup, and hold where the tiles' insertion in flat timing exceeds their
+views'; routing markers, most against the tiles' obstructions at their
+link pins, where the west channel's M5 tracks are all taken by the links;
+the lvs shorts in the strip's register block, at a strap via and at
+tile[7]'s west edge; sign-off's IR drop, under a macro power that the
+lock sets above the specification's; the lvs wells item, a 'tool:' row;
+the single-link deflection limit of the livelock argument (review 3.1).
+Known repeats: `checks/timing/mean_arrival.tcl` repeats flat timing's
+SPEF header reader, `flow/complex/clock_trim.tcl` the tile-view reader of
+`clock_balance.tcl`, and `flow/complex/eco_vt.tcl` the slew-violator
+reader of `eco_close.tcl`; each copy keeps an earlier stage's stamp.
 
 ## Tools
 
