@@ -124,9 +124,8 @@ and FF (`check-skew` on the closing ECO's second round); sign-off's
 slack, electrical, clocks, parasitics and drc checks on the complex; the
 project's own scan shift, four-state reset, flat timing, skew, SLVT,
 floorplan, power and IR checks, each seen to fail on bad inputs; CI with
-coverage (a clean-checkout run of `.ci/run` at fa0aae6 passed, exit 0,
-in 1,271 s with an empty HOME, above the
-20-minute aim).
+coverage (a clean-checkout run of `.ci/run` at 046e493 passed, exit 0,
+in 1,450 s with an empty HOME, above the 20-minute aim).
 
 The closing ECO stage (`make complex-close`) mends the last slew, setup
 and hold misses on the routed database, one corner a session, and the
