@@ -104,8 +104,8 @@ The second review found the six cases below. Each held for the plan.
    * - 2.3
      - All-zero words from a dead link layer are clean code words and create flits; an idle word one bit from a code word turns an error into a flit
      - high
-     - Check bits 0 and 1 inverted, so the all-zero and all-one words are two bits from every code word; idle and down words at least two bits from every code word and three from each other
-     - bench test=errors, bench test=faults, model/secded_code.py
+     - Check bits 1 to 5 inverted (0x3E), and the check bytes of the idle and down words chosen, so that the idle pair, the down word and the all-zero and all-one words have odd-weight syndromes that are neither a column nor a single bit. Each of them is then three bits or more from every code word and from the others, and no one- or two-bit error makes a code word of it. RTL change (``router_pkg``). Interface section 1.2
+     - model/secded_code.py self-check (every one- and two-bit error of the five words), unit model test test_fixed_word_errors, bench test=errors (idle-pair case, in which every two-bit error driven on IDLE_A, DOWN and the all-zero and all-one words must give a UE and no flit), bench test=faults
    * - 2.4
      - The south-edge pin order needs more horizontal tracks in the spine and strip than they have
      - high

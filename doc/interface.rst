@@ -48,9 +48,10 @@ combinations of set-bit positions in lexicographic order (bits {0,1,2},
 23, 43, 83, 0D (hex), and the last is B9.
 
 Check bit ``j`` is the XOR of the data bits whose column has bit ``j``
-set, XOR bit ``j`` of the check inversion 0x03. The syndrome of a
-received word is the XOR of the check bits computed from its data bits
-and its received check bits. The syndrome is decoded as follows.
+set, XOR bit ``j`` of the check inversion 0x3E (check bits 1 to 5 are
+sent inverted). The syndrome of a received word is the XOR of the check
+bits computed from its data bits and its received check bits. The
+syndrome is decoded as follows.
 
 ===================================  ===========================================
 Syndrome                             Outcome
@@ -61,20 +62,24 @@ one bit set                          check bit in error, data clean (corrected)
 any other value                      uncorrectable
 ===================================  ===========================================
 
-The fixed words below are at least two bits from every code word, and
-at least three bits from each other and from the all-zero and all-one
-words (hex, bit 95 first).
+The fixed words are listed below (hex, bit 95 first).
 
-==========  ==========================  ===========================
-Word        Value                        Use
-==========  ==========================  ===========================
-IDLE_A      C9A5A5A5A5A5A5A5A5A5A5A5    idle cycle, first of a pair
-IDLE_B      365A5A5A5A5A5A5A5A5A5A5A    complement of IDLE_A
-DOWN        5ACCCCCC33333333CCCCCCCC    sent by a retired link end
-==========  ==========================  ===========================
+==========  ==========================  ========  ===========================
+Word        Value                       Syndrome  Use
+==========  ==========================  ========  ===========================
+IDLE_A      06A5A5A5A5A5A5A5A5A5A5A5    7A        idle cycle, first of a pair
+IDLE_B      F95A5A5A5A5A5A5A5A5A5A5A    BA        complement of IDLE_A
+DOWN        1BCCCCCC33333333CCCCCCCC    E9        sent by a retired link end
+==========  ==========================  ========  ===========================
 
-The generator ``model/secded_code.py`` holds these tables and checks
-each of the distances above.
+The all-zero and all-one words have the syndromes 3E and FE. Each of
+these five syndromes has odd weight and is neither a column nor a single
+bit, which puts each of the five words at least three bits from every
+code word. The five words are also at least three bits from each other.
+A one- or two-bit error therefore never makes a code word of any of
+them, and with valid 0 never a flit (section 1.4, row 7). The generator
+``model/secded_code.py`` holds these tables and checks these distances
+and every one- and two-bit error of the five words.
 
 1.3 Link wires
 --------------
@@ -163,19 +168,22 @@ LOCAL          an applied LINK_ENABLE with this link's bit 1               RETUR
 =============  ==========================================================  ============
 
 Leaving LOCAL clears the link's error level. A local cause wins over
-every other transition in the same cycle, and in RETURNING a remote
-retirement wins over the return to ACTIVE. A flit received in any state
-but ACTIVE is discarded and counted in the link's DISCARD count.
+every other transition in the same cycle, except in WAIT, which acts on
+the copy's enable alone (a local cause then applies from the next
+cycle). In RETURNING a remote retirement wins over the return to ACTIVE.
+A flit received in any state but ACTIVE is discarded and counted in the
+link's DISCARD count.
 
 An end stays in WAIT and in LOCAL for at least 16 cycles before it
-leaves. The far end takes up to 12 cycles to answer DOWN words with its
-own, so an end that left sooner could take the far end's last idle words
-as an answer and then retire again on its DOWN words, leaving both ends
-in REMOTE. Down cycles are counted as one run across state changes,
-except that a RETURNING end counts none before its first idle cycle. Idle
-cycles received in RETURNING are counted in total since entry, at the
-classification of the DEC stage, and those received before entry do not
-count.
+leaves. A configuration copy or apply that arrives during the hold takes
+effect when the hold ends. The far end takes up to 12 cycles to answer
+DOWN words with its own, so an end that left sooner could take the far
+end's last idle words as an answer and then retire again on its DOWN
+words, leaving both ends in REMOTE. Down cycles are counted as one run
+across state changes, except that a RETURNING end counts none before its
+first idle cycle. Idle cycles received in RETURNING are counted in total
+since entry, at the classification of the DEC stage, and those received
+before entry do not count.
 
 The RX register samples the pins in every cycle, reset included. The
 word sampled at the last reset edge is classified in the first cycle
@@ -192,8 +200,9 @@ after that. Every flit accepted before a change is therefore sent.
 
 Each link has an 8-bit error level. It rises by one in every cycle that
 counts an error (CE or UE) and falls by one in every cycle in which the
-low DECAY bits of the tile's free-running 16-bit cycle counter are all
-zero (DECAY 0: every cycle). Both in one cycle leave it unchanged. It
+low DECAY bits of the tile's free-running 16-bit cycle counter (0 in
+the first cycle after a core reset, and not cleared by a snapshot) are
+all zero (DECAY 0: every cycle). Both in one cycle leave it unchanged. It
 saturates at 0 and 255. The level register is updated at the same edge
 as the DEC register that carries the counted cycle. A level register at
 or above THRESHOLD is a local cause. THRESHOLD 0 disables the error
@@ -368,15 +377,16 @@ data unchanged.
 4.4 Resets
 ----------
 
-``core_rst_n`` and ``ring_rst_n`` are sampled synchronously. While
-``core_rst_n`` is 0, every link output sends DOWN, ``inject_ready`` and
-``eject_valid`` are 0, and every flit held by the tile is lost. After
-it rises, the tile requests a full copy of the configuration from the
-ring side (section 5.3); until the copy arrives the links stay in WAIT
-and ``inject_ready`` stays 0. While ``ring_rst_n`` is 0 the ring node
-forwards no packet (``ring_out_valid`` 0) and its registers return to
-their defaults. The core side keeps its applied configuration and keeps
-routing.
+``core_rst_n`` and ``ring_rst_n`` are sampled synchronously. A core
+reset without a ring reset must last at least 40 core cycles (four
+``ring_clk`` cycles). While ``core_rst_n`` is 0, every link output sends
+DOWN, ``inject_ready`` and ``eject_valid`` are 0, and every flit held by
+the tile is lost. After it rises, the tile requests a full copy of the
+configuration from the ring side (section 5.3); until the copy arrives
+the links stay in WAIT and ``inject_ready`` stays 0. While
+``ring_rst_n`` is 0 the ring node forwards no packet (``ring_out_valid``
+0) and its registers return to their defaults. The core side keeps its
+applied configuration and keeps routing.
 
 5. Router tile registers
 ========================
@@ -440,7 +450,8 @@ and its written flag. An apply raises a request that crosses to
 edge the core side copies, in one cycle, every field whose flag is set,
 and answers with an acknowledge. The ring side then clears those flags
 and lowers the request, and the core side lowers the acknowledge. The
-handshake is level based, so no reset can create a request.
+handshake is level based, so no reset can create a request. Each
+synchronizer is cleared by the reset of the clock domain that it enters.
 
 * A configuration write or an APPLY while an apply is in progress is
   ignored and sets DROPPED.
@@ -542,7 +553,7 @@ ring_cmd_target              in     4       0 to 7: tile, 8: top; others: no acc
 ring_cmd_addr                in     8
 ring_cmd_wdata               in     32
 ring_rsp_valid               out    1       response
-ring_rsp_rdata               out    32      read data, or the write data
+ring_rsp_rdata               out    32      read data, or the write data for targets 0 to 8
 ===========================  =====  ======  ==================================================
 
 The link ports are wired to the tile pins with no register between, so
@@ -555,10 +566,11 @@ A transfer happens at an edge at which valid and ready are both 1, and
 a valid with ready 0 transfers nothing. ``ni_t_inject_ready`` is the
 registered not-almost-full flag of queue ``t``: it is 1 after an edge
 at which the queue holds fewer than 131 flits, counting its input
-register, the SRAM, a read in flight and the prefetch buffer, and it stays
-0 after a core reset until the tile's ``inject_ready`` has been 1 once.
-The queue takes one flit per cycle. Flits from one ``ni_t_inject`` port are injected in the
-order received. The queue holds 128 flits in its SRAM and three in its
+register, the SRAM, a read in flight and the prefetch buffer. It is 0
+during a core reset (section 6.7) and stays 0 after it until the tile's
+``inject_ready`` has been 1 once. The queue takes one flit per cycle.
+Flits from one ``ni_t_inject`` port are injected in the order received.
+The queue holds 128 flits in its SRAM and three in its
 prefetch buffer. ``ni_t_eject_*`` is tile t's ejection port behind a
 two-entry register stage, so an ejected flit appears there one cycle
 after it appears at the tile.
@@ -569,7 +581,7 @@ after it appears at the tile.
 The master takes one command per ``ring_clk`` cycle when
 ``ring_cmd_ready`` is 1. The response to a command taken at edge ``n``
 is driven on ``ring_rsp_*`` from edge ``n+10`` for one cycle, for every
-target. Targets 9 to 15 access nothing and return 0.
+target. Targets 9 to 15 access nothing and return 0, for writes too.
 
 6.5 Top registers
 -----------------
@@ -618,15 +630,21 @@ The table below gives what each reset alone does.
 ===================  ======================================================================
 Reset                Effect
 ===================  ======================================================================
-core_rst_n alone     Flits in tiles, queues and the eject stages are lost. Every link
-                     output sends DOWN and every link input is discarded. ``ni_*_ready``
-                     and ``ni_*_eject_valid`` are 0 until the tile's configuration copy
-                     has arrived. Counts restart at 0. The ring keeps running.
+core_rst_n alone     Must last at least 40 core cycles (four ``ring_clk`` cycles). Flits
+                     in tiles, queues and the eject stages are lost. Every link output
+                     sends DOWN and every link input is discarded. ``ni_*_ready`` and
+                     ``ni_*_eject_valid`` are 0 until the tile's configuration copy has
+                     arrived. Counts restart at 0. The ring keeps running.
 ring_rst_n alone     Shadows, flags, snapshot requests and the ring return to their
                      defaults. Commands in flight are lost and ``ring_cmd_ready`` is 0
                      until every node has left reset. Routing goes on with the applied
                      configuration.
 ===================  ======================================================================
+
+``ni_t_inject_ready`` and ``ring_cmd_ready`` fall at the third edge after
+their reset port is sampled 0, one edge before the reset reaches the
+queue or the master behind them, so that no transfer is taken at the
+edge that resets that logic.
 
 7. Meeting requests
 ===================
@@ -654,5 +672,6 @@ Core reset and ring reset together         Each acts as alone; the core waits fo
                                            copies the shadows held for that edge, not the
                                            defaults.
 Ring reset length at power-up              At least two ring cycles: the shadows are held for one
-                                           ring edge after a request is cut.
+                                           ring edge after a request is cut. After power-up a ring
+                                           reset alone may last one ring cycle.
 =========================================  =======================================================

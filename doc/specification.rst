@@ -120,10 +120,13 @@ link at a time is what the testbench checks.
 
 Every cycle carries a checked word. An idle link sends IDLE_A and IDLE_B
 in turn, so every data wire carries both values and a stuck wire shows
-as an error at any traffic level. The check inversion keeps the
-all-zero and all-one words two bits or more from every code word, so a
-dead link layer creates no flit. ``valid`` and ``down`` lie outside the
-code and are believed only when the word agrees with them.
+as an error at any traffic level. The check inversion and the check
+bytes of the idle and down words keep these words and the all-zero and
+all-one words three bits or more from every code word. An idle link, a
+retired end or a dead link layer (all-zero or all-one words with
+``valid`` 0) therefore creates no flit, whatever one- or two-bit error
+reaches the receiver. ``valid`` and ``down`` lie outside the code and
+are believed only when the word agrees with them.
 
 Each link counts corrected and uncorrectable errors and keeps a
 leaky-bucket error level. Isolated transient errors decay, and a level

@@ -4,9 +4,12 @@
 """SEC-DED link code of the router tiles.
 
 The code is an odd-weight-column (Hsiao) code with 88 data bits and
-8 check bits.  Chosen check bits are inverted so that the all-zero and
-all-one words are no code words.  Running this file prints the tables
-and checks every property that the link rules depend on.
+8 check bits.  Chosen check bits are inverted, and the check bytes of
+the idle and down words chosen, so that the all-zero, all-one, idle and
+down words each have an odd-weight syndrome that is neither a column nor
+a single bit: each lies three bits or more from every code word, and no
+one- or two-bit error makes a code word of it.  Running this file prints
+the tables and checks every property that the link rules depend on.
 """
 
 from itertools import combinations
@@ -26,15 +29,19 @@ def _columns():
 
 COLUMNS = _columns()
 
-# check bits 0 and 1 are sent inverted
-CHECK_INVERT = 0x03
+# Check bits 1 to 5 are sent inverted: the all-zero word's syndrome is
+# 0x3E and the all-one word's 0xFE (0x3E ^ 0xC0, since the rows of check
+# bits 6 and 7 have odd weight).
+CHECK_INVERT = 0x3E
 
-# idle word and its complement, sent in turn on an idle link
-IDLE_WORD = 0xA5A5A5_A5A5A5A5_A5A5A5A5 | (0xC9 << DATA_BITS)
-IDLE_WORD_B = IDLE_WORD ^ WORD_MASK
+# idle word and its complement, sent in turn on an idle link; syndromes
+# 0x7A and 0xBA
+IDLE_DATA = 0xA5A5A5_A5A5A5A5_A5A5A5A5
+IDLE_SYNDROME = 0x7A
 
-# down word, sent by a retired link
-DOWN_WORD = 0xCCCCCC_33333333_CCCCCCCC | (0x5A << DATA_BITS)
+# down word, sent by a retired link; syndrome 0xE9
+DOWN_DATA = 0xCCCCCC_33333333_CCCCCCCC
+DOWN_SYNDROME = 0xE9
 
 
 def parity(value):
@@ -47,6 +54,15 @@ def check_of(data):
         row = sum(1 << i for i, col in enumerate(COLUMNS) if col >> bit & 1)
         check |= parity(data & row) << bit
     return check ^ CHECK_INVERT
+
+
+def _fixed_word(data, wanted_syndrome):
+    return data | ((check_of(data) ^ wanted_syndrome) << DATA_BITS)
+
+
+IDLE_WORD = _fixed_word(IDLE_DATA, IDLE_SYNDROME)
+IDLE_WORD_B = IDLE_WORD ^ WORD_MASK
+DOWN_WORD = _fixed_word(DOWN_DATA, DOWN_SYNDROME)
 
 
 def encode(flit):
@@ -95,9 +111,18 @@ def _self_check():
     assert all(bin(c).count("1") & 1 for c in COLUMNS)
     fixed = {"all-zero": 0, "all-one": WORD_MASK, "idle": IDLE_WORD,
              "idle complement": IDLE_WORD_B, "down": DOWN_WORD}
+    correctable = set(COLUMNS) | {1 << bit for bit in range(CHECK_BITS)}
     for name, word in fixed.items():
         assert 0 <= word <= WORD_MASK, name
-        assert distance_to_code(word) >= 2, name
+        s = syndrome(word)
+        # odd weight and not correctable: three bits or more from every
+        # code word, and every one- or two-bit error leaves a nonzero
+        # syndrome
+        assert bin(s).count("1") & 1 and s not in correctable, (name, hex(s))
+        for i in range(WORD_BITS):
+            assert syndrome(word ^ (1 << i)) != 0, (name, i)
+            for j in range(i + 1, WORD_BITS):
+                assert syndrome(word ^ (1 << i) ^ (1 << j)) != 0, (name, i, j)
     names = list(fixed)
     for i, a in enumerate(names):
         for b in names[i + 1:]:

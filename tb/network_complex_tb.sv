@@ -13,10 +13,10 @@ module network_complex_tb;
   localparam int LANES   = 6;
   localparam int RECORDS = 1 << 19;
 
-  localparam logic [95:0] IDLE_A_WORD  = 96'hC9A5A5A5_A5A5A5A5_A5A5A5A5;
-  localparam logic [95:0] IDLE_B_WORD  = 96'h365A5A5A_5A5A5A5A_5A5A5A5A;
-  localparam logic [95:0] DOWN_WORD    = 96'h5ACCCCCC_33333333_CCCCCCCC;
-  localparam logic [7:0]  CHECK_INVERT = 8'h03;
+  localparam logic [95:0] IDLE_A_WORD  = 96'h06A5A5A5_A5A5A5A5_A5A5A5A5;
+  localparam logic [95:0] IDLE_B_WORD  = 96'hF95A5A5A_5A5A5A5A_5A5A5A5A;
+  localparam logic [95:0] DOWN_WORD    = 96'h1BCCCCCC_33333333_CCCCCCCC;
+  localparam logic [7:0]  CHECK_INVERT = 8'h3E;
 
   // receive classes
   localparam int RX_NONE = 0;
@@ -170,6 +170,11 @@ module network_complex_tb;
   logic [87:0] code_row    [8];
   int          column_bit  [256];
 
+  // every two-bit error pattern of a link word
+  localparam int PAIRS = 96 * 95 / 2;
+  int          pair_low    [PAIRS];
+  int          pair_high   [PAIRS];
+
   // flit records, indexed by the identity carried in the payload
   int          next_id;
   int          live_count;
@@ -181,6 +186,7 @@ module network_complex_tb;
   int          record_due       [RECORDS];
   bit          record_exact     [RECORDS];
   bit          record_may_lose  [RECORDS];
+  bit          record_in_reset  [RECORDS];
   bit          record_reflect   [RECORDS];
   int          record_wire_age  [RECORDS];
   int          record_exit_time [RECORDS];
@@ -218,6 +224,8 @@ module network_complex_tb;
   logic [95:0] fault_set     [LINKS];
   logic [95:0] fault_word    [LINKS];
   bit          fault_replace [LINKS];
+  bit          fault_sweep   [LINKS];
+  int          sweep_next    [LINKS];
   int          fault_valid   [LINKS];
   int          fault_down    [LINKS];
   int          fault_ce      [LINKS];
@@ -254,6 +262,12 @@ module network_complex_tb;
   int left_from_ni [TILES];
   int forced_age;
   bit ring_reset_window;
+
+  // resets sampled at the last four edges of their clocks, newest in bit 0
+  logic [3:0]       core_reset_samples = '0;
+  logic [3:0]       ring_reset_samples = '0;
+  logic [TILES-1:0] inject_open_before_reset;
+  bit               command_open_before_reset;
 
   // core reset tracking
   bit core_reset_pending;
@@ -572,6 +586,20 @@ module network_complex_tb;
     if (code_column[0] != 8'h07 || code_column[5] != 8'h83 || code_column[6] != 8'h0D ||
         code_column[87] != 8'hB9)
       fail("bench code columns differ from the listed ones");
+
+    n = 0;
+    for (int low = 0; low < 96; low++)
+      for (int high = low + 1; high < 96; high++) begin
+        pair_low[n] = low;
+        pair_high[n] = high;
+        n++;
+      end
+  endfunction
+
+  function automatic logic [95:0] pair_mask(int pair);
+    logic [95:0] one;
+    one = 96'h1;
+    return (one << pair_low[pair]) | (one << pair_high[pair]);
   endfunction
 
   function automatic logic [7:0] check_of(logic [87:0] data);
@@ -841,6 +869,7 @@ module network_complex_tb;
     record_due[id] = 0;
     record_exact[id] = 0;
     record_reflect[id] = 0;
+    record_in_reset[id] = 0;
     record_wire_age[id] = int'(flit[85:76]);
     record_exit_port[id] = -1;
     return id;
@@ -1306,6 +1335,10 @@ module network_complex_tb;
       if (fault_period[link] > 1 && (cycle - fault_start[link]) % fault_period[link] != 0)
         applies = 0;
       if (applies) begin
+        if (fault_sweep[link]) begin
+          fault_xor[link] = pair_mask(sweep_next[link]);
+          sweep_next[link] += link_count;
+        end
         if (fault_replace[link])
           word = fault_word[link];
         word = (word ^ fault_xor[link]) | fault_set[link];
@@ -1322,6 +1355,16 @@ module network_complex_tb;
     end
 
     classify(word, valid, down, kind, ce, ue, flit);
+
+    // A two-bit error on a fixed word is held to what the code promises,
+    // an uncorrectable error and no flit. The rules are checked against
+    // this in fixed_word_pairs.
+    if (applies && fault_sweep[link]) begin
+      kind = RX_NONE;
+      ce = 0;
+      ue = 1;
+    end
+
     if (applies) begin
       fault_ce[link] += ce;
       fault_ue[link] += ue;
@@ -1363,6 +1406,15 @@ module network_complex_tb;
       ni_inject_flit[t] = record_flit[id];
       if (ni_inject_ready[t] && bench_on) begin
         enter_flit(id);
+        // A flit taken at an edge that resets the queue is excused by no
+        // reset, so its loss fails the run.
+        if (!core_reset_samples[3]) begin
+          if (record_state[id] == LOST)
+            live_count++;
+          record_state[id] = LIVE;
+          record_may_lose[id] = 0;
+          record_in_reset[id] = 1;
+        end
         count_accepted[t]++;
         ni_present[t] = -1;
       end
@@ -1417,8 +1469,10 @@ module network_complex_tb;
                      ni_inject_ready, cycle - core_release_cycle));
   endfunction
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    core_reset_samples <= {core_reset_samples[2:0], core_rst_n};
+  end
 
   always @(negedge core_clk) begin
     if (bench_on) begin
@@ -1432,14 +1486,34 @@ module network_complex_tb;
       send_far(link);
     for (int t = 0; t < tile_count; t++)
       send_inject(t);
+
+    // transfers at the edge before the reset reaches the queues
+    if (core_reset_samples[3:2] == 2'b10)
+      inject_open_before_reset = ni_inject_valid & ni_inject_ready;
   end
+
+  // ------------------------------------------------------------------
+  // Readies at reset
+  // ------------------------------------------------------------------
+  // A reset sampled at an edge reaches the logic at the fourth edge after
+  // it, and from that edge on no port may take a transfer.
+  inject_closed_in_reset: assert property (@(posedge core_clk)
+      $past(core_rst_n, 4) || (ni_inject_valid & ni_inject_ready) == '0)
+    else fail($sformatf("ni inject took flits %b at an edge that resets the queues",
+                        $sampled(ni_inject_valid & ni_inject_ready)));
+
+  command_closed_in_reset: assert property (@(posedge ring_clk)
+      $past(ring_rst_n, 4) || !(ring_cmd_valid && ring_cmd_ready))
+    else fail("ring_cmd_ready took a command at an edge that resets the master");
 
 
   // ------------------------------------------------------------------
   // Register ring driver
   // ------------------------------------------------------------------
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    ring_reset_samples <= {ring_reset_samples[2:0], ring_rst_n};
+  end
 
   always @(negedge ring_clk) begin
     ring_expect_t expect_entry;
@@ -1492,11 +1566,17 @@ module network_complex_tb;
       expect_entry.target = ring_current.target;
       expect_entry.data = ring_current.data;
       expect_entry.tag = ring_current.tag;
-      expect_entry.optional = ring_reset_window;
+      // A command taken at an edge that resets the master must still be
+      // answered, so that taking it fails the run.
+      expect_entry.optional = ring_reset_window && ring_reset_samples[3];
       ring_expected.push_back(expect_entry);
       ring_taken_cycle[ring_current.tag] = ring_cycle + 1;
       ring_current_valid = 0;
     end
+
+    // transfer at the edge before the reset reaches the master
+    if (ring_reset_samples[3:2] == 2'b10)
+      command_open_before_reset = ring_cmd_valid && ring_cmd_ready;
   end
 
   task automatic ring_issue(bit write, int target, int addr, logic [31:0] data, output int tag);
@@ -2034,7 +2114,7 @@ module network_complex_tb;
     @(posedge core_clk);
     #(core_period_ns * 0.3);
     for (int id = 0; id < next_id; id++)
-      if (record_state[id] == LIVE)
+      if (record_state[id] == LIVE && !record_in_reset[id])
         record_may_lose[id] = 1;
     core_reset_pending = 1;
     core_reset_acted = 0;
@@ -2276,20 +2356,43 @@ module network_complex_tb;
   localparam int ERROR_CASES = 21;
   localparam int CASE_IDLE_A = 13;
   localparam int CASE_IDLE_B = 14;
-  localparam int CASE_IDLE_PAIR = 21;
+  localparam int CASE_PAIRS  = 21;
+  localparam int FIXED_WORDS = 5;
 
   int    case_ce   [LINKS];
   int    case_ue   [LINKS];
   string case_text [LINKS];
   int    idle_bit;
-  int    idle_group;
-  int    idle_high;
+  int    pair_word;
+
+  // words sent by an active or retired end, and by a dead link layer or
+  // one in reset
+  function automatic logic [95:0] fixed_word(int which);
+    case (which)
+      0:       return IDLE_A_WORD;
+      1:       return IDLE_B_WORD;
+      2:       return DOWN_WORD;
+      3:       return '0;
+      default: return '1;
+    endcase
+  endfunction
+
+  function automatic string fixed_name(int which);
+    case (which)
+      0:       return "IDLE_A";
+      1:       return "IDLE_B";
+      2:       return "DOWN";
+      3:       return "the all-zero word";
+      default: return "the all-one word";
+    endcase
+  endfunction
 
   function automatic void fault_defaults(int link);
     fault_when[link] = ON_IDLE;
     fault_xor[link] = '0;
     fault_set[link] = '0;
     fault_replace[link] = 0;
+    fault_sweep[link] = 0;
     fault_word[link] = '0;
     fault_valid[link] = -1;
     fault_down[link] = -1;
@@ -2306,10 +2409,8 @@ module network_complex_tb;
     logic [95:0] one;
     int ce;
     int ue;
-    int byte_base;
     string text;
     one = 96'h1;
-    byte_base = 8 * ((idle_group + link) % 12);
     fault_defaults(link);
     ce = 1;
     ue = 0;
@@ -2431,17 +2532,19 @@ module network_complex_tb;
         ce = 4;
         text = "four cycles of down with idle words";
       end
-      CASE_IDLE_PAIR: begin
-        fault_when[link] = ON_IDLE_A;
-        // Some pairs give a code word, which is a flit and not an error.
-        for (int k = 0; k < idle_high; k++) begin
-          fault_xor[link] = (one << (byte_base + idle_high)) | (one << (byte_base + (link + k) % idle_high));
-          if (syndrome(IDLE_A_WORD ^ fault_xor[link]) != 0)
-            break;
-        end
+      // every link takes its share of all two-bit patterns, one a cycle
+      CASE_PAIRS: begin
+        fault_when[link] = pair_word == 0 ? ON_IDLE_A : pair_word == 1 ? ON_IDLE_B : ON_IDLE;
+        fault_replace[link] = pair_word >= 2;
+        fault_word[link] = fixed_word(pair_word);
+        fault_valid[link] = 0;
+        fault_down[link] = pair_word == 2;
+        fault_sweep[link] = 1;
+        sweep_next[link] = link;
+        fault_cycles[link] = (PAIRS - link + link_count - 1) / link_count;
         ce = 0;
-        ue = 1;
-        text = "two bits of one byte of IDLE_A";
+        ue = fault_cycles[link];
+        text = $sformatf("two bits of %s", fixed_name(pair_word));
       end
       default: begin
         fault_replace[link] = 1;
@@ -2465,7 +2568,7 @@ module network_complex_tb;
       fault_on[link] = 1;
     end
     busy = 1;
-    for (int i = 0; i < 600 && busy; i++) begin
+    for (int i = 0; i < 2000 && busy; i++) begin
       wait_cycles(1);
       busy = 0;
       for (int link = 0; link < link_count; link++)
@@ -2483,6 +2586,7 @@ module network_complex_tb;
   endtask
 
   task automatic test_errors();
+    int tag;
     set_traffic(MIXED, 25, 15);
     traffic_on = 1;
     wait_cycles(100);
@@ -2497,14 +2601,46 @@ module network_complex_tb;
       error_case_all(CASE_IDLE_B);
     end
 
-    // The near-word test works on bytes, so two bits of one byte are
-    // tried with the upper bit at every place in every byte.
-    for (idle_group = 0; idle_group < 12; idle_group++)
-      for (idle_high = 1; idle_high < 8; idle_high++)
-        error_case_all(CASE_IDLE_PAIR);
+    // Every two-bit error on every fixed word, first through the receive
+    // rules and then on the links. The errors come in most cycles, so
+    // THRESHOLD 0 and DECAY 0 keep every lane active meanwhile.
+    fixed_word_pairs();
+    for (int t = 0; t < tile_count; t++)
+      ring_issue(1, t, ERROR_LIMIT_ADDR, 32'h000, tag);
+    apply_all();
+    for (pair_word = 0; pair_word < FIXED_WORDS; pair_word++)
+      error_case_all(CASE_PAIRS);
+    for (int t = 0; t < tile_count; t++)
+      ring_issue(1, t, ERROR_LIMIT_ADDR, 32'h210, tag);
+    apply_all();
 
     wait_cycles(50);
     wait_all_active();
+  endtask
+
+  // A SEC-DED code detects every two-bit error, and a dead link layer
+  // creates no flit.
+  task automatic fixed_word_pairs();
+    int kind;
+    int ce;
+    int ue;
+    logic [87:0] flit;
+    int flits;
+    int others;
+    for (int which = 0; which < FIXED_WORDS; which++) begin
+      flits = 0;
+      others = 0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        classify(fixed_word(which) ^ pair_mask(pair), 0, which == 2, kind, ce, ue, flit);
+        if (kind == RX_FLIT)
+          flits++;
+        else if (kind != RX_NONE || ce != 0 || ue != 1)
+          others++;
+      end
+      if (flits + others > 0)
+        fail($sformatf("of %0d two-bit errors on %s, %0d give a flit and %0d no UE", PAIRS,
+                       fixed_name(which), flits, others));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -3180,6 +3316,32 @@ module network_complex_tb;
 
     near_wait(0);
     near_wait(1);
+    inject_across_resets();
+  endtask
+
+  // Every queue is offered a new flit in every cycle across several core
+  // resets, so a ready still 1 at the edge that resets the queues would
+  // take a flit there. The queues must be open one edge earlier, or the
+  // case tests nothing.
+  task automatic inject_across_resets();
+    set_traffic(MIXED, 10, 100);
+    for (int t = 0; t < tile_count; t++) begin
+      ni_profile[t] = THROUGH;
+      eject_mode[t] = 0;
+    end
+    wait_cycles(100);
+    for (int round = 0; round < 4; round++) begin
+      inject_open_before_reset = '0;
+      core_reset_assert();
+      wait_cycles(10 + 5 * round);
+      if (inject_open_before_reset != '1)
+        fail($sformatf("queues %b open one edge before core reset %0d, all expected",
+                       inject_open_before_reset, round));
+      core_reset_release(round, CONTROL_ADDR);
+      wait_core_ready();
+      wait_all_active();
+      wait_cycles(100);
+    end
   endtask
 
   // ERROR_LIMIT apply on tile 6, cut by a core reset
@@ -3344,6 +3506,28 @@ module network_complex_tb;
     apply_tile(6);
     wait_all_active();
     wait_cycles(200);
+
+    commands_across_resets();
+  endtask
+
+  // Commands wait at the port in every ring cycle across several ring
+  // resets, so a ready still 1 at the edge that resets the master would
+  // take a command there. The port must be open one edge earlier, or the
+  // case tests nothing.
+  task automatic commands_across_resets();
+    logic [31:0] value;
+    int tag;
+    for (int round = 0; round < 3; round++) begin
+      for (int pass = 0; pass < two; pass++)
+        for (int t = 0; t < tile_count; t++)
+          ring_issue(0, t, COORD_ADDR, 0, tag);
+      command_open_before_reset = 0;
+      repeat (2) @(posedge ring_clk);
+      ring_reset_pulse(4 + round, round, COORD_ADDR, tag);
+      if (!command_open_before_reset)
+        fail($sformatf("ring command port closed one edge before ring reset %0d", round));
+      ring_wait(tag, value);
+    end
   endtask
 
   // ------------------------------------------------------------------

@@ -25,10 +25,10 @@ package router_pkg;
   localparam int LANE_Z_FAR  = 5;
 
   // fixed link words
-  localparam logic [WORD_BITS-1:0] IDLE_A_WORD = 96'hC9A5A5A5_A5A5A5A5_A5A5A5A5;
-  localparam logic [WORD_BITS-1:0] IDLE_B_WORD = 96'h365A5A5A_5A5A5A5A_5A5A5A5A;
-  localparam logic [WORD_BITS-1:0] DOWN_WORD   = 96'h5ACCCCCC_33333333_CCCCCCCC;
-  localparam logic [CHECK_BITS-1:0] CHECK_INVERT = 8'h03;
+  localparam logic [WORD_BITS-1:0] IDLE_A_WORD = 96'h06A5A5A5_A5A5A5A5_A5A5A5A5;
+  localparam logic [WORD_BITS-1:0] IDLE_B_WORD = 96'hF95A5A5A_5A5A5A5A_5A5A5A5A;
+  localparam logic [WORD_BITS-1:0] DOWN_WORD   = 96'h1BCCCCCC_33333333_CCCCCCCC;
+  localparam logic [CHECK_BITS-1:0] CHECK_INVERT = 8'h3E;
 
   // age rule
   localparam int AGE_STEADY_LIMIT = 511;

@@ -276,7 +276,9 @@ module network_complex
   logic [31:0]          top_rdata;
 
   logic [2*TILES:0]     core_reset_n;
+  logic [2*TILES:0]     core_early_n;
   logic [TILES:0]       ring_reset_n;
+  logic [TILES:0]       ring_early_n;
 
   // tile 0 ports
   assign far_in_word[0][0]      = link_0_x_in_word;
@@ -495,7 +497,8 @@ module network_complex
   ) core_reset (
     .clk         (core_clk),
     .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_n),
+    .early_out_n (core_early_n)
   );
 
   reset_pipeline #(
@@ -503,7 +506,8 @@ module network_complex
   ) ring_reset (
     .clk         (ring_clk),
     .reset_in_n  (ring_rst_n),
-    .reset_out_n (ring_reset_n)
+    .reset_out_n (ring_reset_n),
+    .early_out_n (ring_early_n)
   );
 
   // tiles
@@ -575,17 +579,18 @@ module network_complex
     );
 
     overflow_queue queue (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n[TILES+t]),
-      .scan_en    (scan_en),
-      .in_flit    (ni_inject_flit[t]),
-      .in_valid   (ni_inject_valid[t]),
-      .in_ready   (ni_inject_ready[t]),
-      .out_flit   (inject_flit[t]),
-      .out_valid  (inject_valid[t]),
-      .out_ready  (inject_ready[t]),
-      .level      (queue_level[t]),
-      .flit_taken (queue_flit_taken[t])
+      .clk         (core_clk),
+      .rst_n       (core_reset_n[TILES+t]),
+      .ready_rst_n (core_early_n[TILES+t]),
+      .scan_en     (scan_en),
+      .in_flit     (ni_inject_flit[t]),
+      .in_valid    (ni_inject_valid[t]),
+      .in_ready    (ni_inject_ready[t]),
+      .out_flit    (inject_flit[t]),
+      .out_valid   (inject_valid[t]),
+      .out_ready   (inject_ready[t]),
+      .level       (queue_level[t]),
+      .flit_taken  (queue_flit_taken[t])
     );
 
     eject_stage eject (
@@ -606,6 +611,7 @@ module network_complex
   ring_master master (
     .clk            (ring_clk),
     .rst_n          (ring_reset_n[TILES]),
+    .ready_rst_n    (ring_early_n[TILES]),
     .cmd_valid      (ring_cmd_valid),
     .cmd_ready      (ring_cmd_ready),
     .cmd_write      (ring_cmd_write),

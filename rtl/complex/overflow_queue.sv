@@ -6,6 +6,7 @@ module overflow_queue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 ready_rst_n,
   input  logic                 scan_en,
   input  logic [FLIT_BITS-1:0] in_flit,
   input  logic                 in_valid,
@@ -159,13 +160,21 @@ module overflow_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      online   <= 1'b0;
-      in_ready <= 1'b0;
-      level    <= '0;
+      online <= 1'b0;
+      level  <= '0;
     end else begin
-      online   <= online | out_ready;
+      online <= online | out_ready;
+      level  <= level + 8'(in_fire) - 8'(out_fire);
+    end
+  end
+
+  // Ready falls one edge before the queue's reset, so that no flit is
+  // taken at the edge that resets the queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= ready_next;
-      level    <= level + 8'(in_fire) - 8'(out_fire);
     end
   end
 

@@ -7,7 +7,8 @@ module reset_pipeline #(
 ) (
   input  logic               clk,
   input  logic               reset_in_n,
-  output logic [TARGETS-1:0] reset_out_n
+  output logic [TARGETS-1:0] reset_out_n,
+  output logic [TARGETS-1:0] early_out_n
 );
 
   logic synchronized_n;
@@ -36,6 +37,14 @@ module reset_pipeline #(
     end
 
     assign reset_out_n[t] = stage_n[STAGES-1];
+
+    // One edge ahead of the target's reset, for readies that must fall
+    // before the logic behind them is reset.
+    if (STAGES > 1) begin : early
+      assign early_out_n[t] = stage_n[STAGES-2];
+    end else begin : early
+      assign early_out_n[t] = synchronized_n;
+    end
   end
 
 endmodule

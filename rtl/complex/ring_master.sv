@@ -4,6 +4,7 @@
 module ring_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
 
   // command and response
   input  logic        cmd_valid,
@@ -44,16 +45,24 @@ module ring_master (
   logic        top_target;
 
   // command register
+  // Ready falls one edge before the master's reset, so that no command
+  // is taken at the edge that resets it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_ready      <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_write <= 1'b0;
       ring_out_hop   <= 4'd0;
       ring_out_addr  <= 8'h00;
       ring_out_data  <= 32'h0;
     end else begin
-      cmd_ready      <= 1'b1;
       ring_out_valid <= cmd_valid & cmd_ready;
       ring_out_write <= cmd_write;
       ring_out_hop   <= cmd_target;

@@ -24,12 +24,33 @@ class LinkCode(unittest.TestCase):
         self.assertEqual(len(set(code.COLUMNS)), 88)
 
     def test_fixed_words(self):
-        self.assertEqual(link.IDLE_A, 0xC9A5A5A5A5A5A5A5A5A5A5A5)
-        self.assertEqual(link.IDLE_B, 0x365A5A5A5A5A5A5A5A5A5A5A)
-        self.assertEqual(link.DOWN, 0x5ACCCCCC33333333CCCCCCCC)
+        self.assertEqual(link.IDLE_A, 0x06A5A5A5A5A5A5A5A5A5A5A5)
+        self.assertEqual(link.IDLE_B, 0xF95A5A5A5A5A5A5A5A5A5A5A)
+        self.assertEqual(link.DOWN, 0x1BCCCCCC33333333CCCCCCCC)
 
     def test_check_inversion(self):
-        self.assertEqual(code.encode(0) >> 88, 0x03)
+        self.assertEqual(code.encode(0) >> 88, 0x3E)
+
+    def test_fixed_word_errors(self):
+        # Every word that a transmitter or a dead link layer sends, with
+        # the valid and down bits it is sent with: one- and two-bit errors
+        # on it end in its own class or are uncorrectable, never a flit.
+        mask = (1 << 96) - 1
+        sent = {
+            "IDLE_A": (link.IDLE_A, 0, 0, "idle"),
+            "IDLE_B": (link.IDLE_B, 0, 0, "idle"),
+            "DOWN": (link.DOWN, 0, 1, "down"),
+            "all-zero": (0, 0, 0, "none"),
+            "all-one": (mask, 0, 0, "none"),
+        }
+        for name, (word, valid, down, own) in sent.items():
+            for i in range(96):
+                outcome, count, _, _ = link.classify(word ^ 1 << i, valid, down)
+                self.assertIn(outcome, (own, "none"), (name, i))
+                self.assertEqual(count, "CE" if outcome == own != "none" else "UE", (name, i))
+                for j in range(i + 1, 96):
+                    result = link.classify(word ^ 1 << i ^ 1 << j, valid, down)
+                    self.assertEqual(result[:2], ("none", "UE"), (name, i, j))
 
 
 class Classification(unittest.TestCase):

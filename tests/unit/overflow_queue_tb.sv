@@ -14,18 +14,20 @@ module overflow_queue_tb;
   logic [7:0]  level;
   logic        flit_taken;
 
+  // The early ready clear is exercised by the complex testbench.
   overflow_queue dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .in_flit    (in_flit),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .out_flit   (out_flit),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .level      (level),
-    .flit_taken (flit_taken)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (rst_n),
+    .scan_en     (1'b0),
+    .in_flit     (in_flit),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .out_flit    (out_flit),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .level       (level),
+    .flit_taken  (flit_taken)
   );
 
   always #500 clk = ~clk;

@@ -3,8 +3,8 @@
 // ------------------------------------------------------------------
 module router_tile_tb;
 
-  localparam logic [95:0] IDLE_A = 96'hC9A5A5A5_A5A5A5A5_A5A5A5A5;
-  localparam logic [95:0] IDLE_B = 96'h365A5A5A_5A5A5A5A_5A5A5A5A;
+  localparam logic [95:0] IDLE_A = 96'h06A5A5A5_A5A5A5A5_A5A5A5A5;
+  localparam logic [95:0] IDLE_B = 96'hF95A5A5A_5A5A5A5A_5A5A5A5A;
   localparam int RING_TIMEOUT    = 200;
   localparam int READY_LIMIT     = 400;
 
