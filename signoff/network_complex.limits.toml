@@ -10,7 +10,11 @@ ir_drop_pct = 1.8                 # complex share of 3% at 1.25x virus power
 
 [power]
 workload                    = "test=virus"
-macro_mw.fakeregfile_128x64 = 3.0   # each queue SRAM macro
+# Sign-off adds macro_mw to the power that a macro's own Liberty gives.
+# Under the virus workload the queue macro's Liberty gives about 5.6 mW,
+# already more than the 3 mW that the specification takes per SRAM
+# macro, so nothing is added.
+macro_mw.fakeregfile_128x64 = 0.0   # each queue SRAM macro
 
 [routing]
 top_layer        = "M7"
