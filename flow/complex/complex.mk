@@ -372,3 +372,69 @@ complex-clean:
 	rm -rf $(COMPLEX_BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# From the final database: the abstract LEF, a timing model a corner, an
+# SDC a mode with its port delays resolved, and copies of the netlist,
+# SPEF and GDS, with the tile's netlist and SPEF for flat use. Each
+# corner's model is written in a session of its own.
+COMPLEX_HANDOFF         ?= $(COMPLEX_BUILD)/handoff
+COMPLEX_HANDOFF_ODB     ?= $(COMPLEX_BUILD)/6_final.odb
+COMPLEX_HANDOFF_NETLIST ?= $(COMPLEX_BUILD)/6_final.v
+COMPLEX_HANDOFF_SPEF    ?= $(COMPLEX_BUILD)/6_final.spef
+COMPLEX_HANDOFF_GDS     ?= $(COMPLEX_BUILD)/6_final.gds
+COMPLEX_TILE_NETLIST    ?= $(COMPLEX_ROOT)/build/tile/6_final.v
+COMPLEX_HANDOFF_LOGS    := $(COMPLEX_HANDOFF)/logs
+COMPLEX_HANDOFF_VIEWS   := network_complex.lef network_complex_ss.lib network_complex_tt.lib network_complex_ff.lib \
+                           network_complex.func.sdc network_complex.shift.sdc \
+                           network_complex.v network_complex.spef network_complex.gds \
+                           router_tile.v router_tile.spef
+
+COMPLEX_HANDOFF_ENV := HANDOFF_DIR=$(COMPLEX_HANDOFF) \
+                       HANDOFF_ODB=$(COMPLEX_HANDOFF_ODB) \
+                       HANDOFF_NETLIST=$(COMPLEX_HANDOFF_NETLIST) \
+                       HANDOFF_SPEF=$(COMPLEX_HANDOFF_SPEF) \
+                       COMPLEX_DIR=$(COMPLEX_DIR) \
+                       PLATFORM_DIR=$(COMPLEX_PLATFORM) \
+                       LIBS_SS="$(COMPLEX_CELLS_SS) $(COMPLEX_VIEWS)/router_tile_ss.lib $(COMPLEX_NLDM)/fakeregfile_128x64.lib" \
+                       LIBS_TT="$(COMPLEX_CELLS_TT) $(COMPLEX_VIEWS)/router_tile_tt.lib $(COMPLEX_NLDM)/fakeregfile_128x64.lib" \
+                       LIBS_FF="$(COMPLEX_CELLS_FF) $(COMPLEX_VIEWS)/router_tile_ff.lib $(COMPLEX_NLDM)/fakeregfile_128x64.lib"
+
+# complex_handoff TOOL STEP SETTING LOG
+complex_handoff = env $(COMPLEX_HANDOFF_ENV) HANDOFF_STEP=$(2) $(3) \
+                  $(1) -no_init -exit -threads $(COMPLEX_THREADS) $(COMPLEX_DIR)/handoff.tcl \
+                  > $(COMPLEX_HANDOFF_LOGS)/$(4).log 2>&1 \
+                  || { tail -n 20 $(COMPLEX_HANDOFF_LOGS)/$(4).log; echo "handoff: $(4) failed"; rm -f $@; exit 1; }
+
+$(COMPLEX_HANDOFF)/handoff.inputs.sha: $(COMPLEX_HANDOFF_GDS) FORCE
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_HANDOFF_ODB) $(COMPLEX_HANDOFF_NETLIST) $(COMPLEX_HANDOFF_SPEF) \
+	  $(COMPLEX_HANDOFF_GDS) $(COMPLEX_TILE_NETLIST) $(COMPLEX_TILE_SPEF) \
+	  $(COMPLEX_DIR)/handoff.tcl $(COMPLEX_SDC) $(COMPLEX_DIR)/network_complex.shift.sdc \
+	  $(COMPLEX_VIEWS)/router_tile_ss.lib $(COMPLEX_VIEWS)/router_tile_tt.lib $(COMPLEX_VIEWS)/router_tile_ff.lib
+
+$(COMPLEX_HANDOFF)/network_complex.lef: $(COMPLEX_HANDOFF)/handoff.inputs.sha
+	rm -rf $(addprefix $(COMPLEX_HANDOFF)/,$(COMPLEX_HANDOFF_VIEWS)) $(COMPLEX_HANDOFF_LOGS)
+	mkdir -p $(COMPLEX_HANDOFF_LOGS)
+	cp $(COMPLEX_HANDOFF_NETLIST) $(COMPLEX_HANDOFF)/network_complex.v
+	cp $(COMPLEX_HANDOFF_SPEF) $(COMPLEX_HANDOFF)/network_complex.spef
+	cp $(COMPLEX_HANDOFF_GDS) $(COMPLEX_HANDOFF)/network_complex.gds
+	cp $(COMPLEX_TILE_NETLIST) $(COMPLEX_HANDOFF)/router_tile.v
+	cp $(COMPLEX_TILE_SPEF) $(COMPLEX_HANDOFF)/router_tile.spef
+	$(call complex_handoff,openroad,model,HANDOFF_CORNER=ss,model_ss)
+	$(call complex_handoff,openroad,model,HANDOFF_CORNER=tt,model_tt)
+	$(call complex_handoff,openroad,model,HANDOFF_CORNER=ff,model_ff)
+	$(call complex_handoff,openroad,sdc,HANDOFF_MODE=func,sdc_func)
+	$(call complex_handoff,openroad,sdc,HANDOFF_MODE=shift,sdc_shift)
+	$(call complex_handoff,openroad,check,HANDOFF_MODE=func,check_func)
+	$(call complex_handoff,openroad,check,HANDOFF_MODE=shift,check_shift)
+	$(call complex_handoff,sta,read,HANDOFF_MODE=func,read_func)
+	$(call complex_handoff,sta,read,HANDOFF_MODE=shift,read_shift)
+	for view in $(COMPLEX_HANDOFF_VIEWS); do \
+	  test -s $(COMPLEX_HANDOFF)/$$view || { echo "handoff: no $$view"; rm -f $@; exit 1; }; \
+	done
+
+.PHONY: complex-handoff
+
+complex-handoff: $(COMPLEX_HANDOFF)/network_complex.lef
