@@ -80,3 +80,7 @@ complex_close_v10,network_complex,close,e01389f,2.4,,1.8,,89,6287.0,48141,closin
 complex_signoff_v10,network_complex,signoff,e01389f,2.4,,1.8,,89,6287.1,,whole signoff run --record -j 8 on complex_close_v10 (2749 s): 24 pass incl. slack items drc clocks parasitics; open electrical (32 slew SS) routing (8 rule groups 3 shorts) lvs (3 shorts; wells tool row) ir (VDD 4.39% VSS 4.15%)
 complex_close_v11,network_complex,close,e1994ef,2.3,,1.9,,82,6307.9,48496,closing ECO round 2 on the fifth build (8 threads) and Vt swaps: ring_clk and core_clk trim (4 leaves retapped; 10 ring and 3 core pads); 4 slew buffers; 322 delay cells with 12 ps margin at tile edges and 48.7 ps at ring_clk ports; 2066 nets routed again; 82 markers; 2 Vt swaps; one-corner final: setup SS +2.3 ps hold SS +11.1 ps hold FF +1.9 ps; no slew miss
 complex_signoff_v11,network_complex,signoff,e1994ef,2.3,,1.9,,82,6308,,whole signoff run --record -j 8 on complex_close_v11 (3347 s): 25 pass incl. electrical slack drc clocks parasitics; open routing (9 rule groups 89 markers 3 shorts) lvs (3 shorts; wells tool row) ir (VDD 4.39% VSS 4.15%); check-skew passes (core_clk 95.9 ps SS ring_clk 82.7 ps FF); flat timing fails (setup -26.4 ps SS; hold -4.2 ps FF -4.6 ps SS)
+tile_rebuild_v12,router_tile,final,e947466,5.4,0,4.1,,0,4933.1,34199,make tile-place and tile-final at 8 threads on an empty build folder with the link code of 088fb09 (about 8 + 54 min); detailed route 39 min to 0 markers; ECO one corner a session: 3 cells swapped; setup +5.4 ps SS hold +17.2 ps SS +4.1 ps FF (margins 5 and 3 ps met)
+tile_signoff_v12,router_tile,signoff,e947466,5.4,,4.1,,0,4933.1,,signoff run --record -j 3 (about 36 min): SIGNOFF PASS; power 23.03 mW; IR 0.487% VDD 0.482% VSS; mutants 28 of 30 and 14 of 20; coverage 100% lines 100% branches
+complex_place_v12a,network_complex,detail_place,088fb09,-130.4,-194.2,,,,5161.0,38412,make complex-place COMPLEX_THREADS=12 on the views of the placed tile_rebuild_v12; ni_3_inject_valid to tile[3].queue.in_ready; queue level registers drawn 350 um west by the top registers; clock tree stage -179.5 ps; stopped at global route
+complex_place_v12,network_complex,detail_place,cdeb531,0.7,0,,,,5253.5,39113,as complex_place_v12a with a level counter of its own for the top; worst ni_5_inject_valid to tile[5].queue.level[4]

@@ -20,16 +20,16 @@ router_tile,bench_cycles,6061
 router_tile,bench_flits_per_tile_cycle,7
 router_tile,bench_window_from_ns,1781
 router_tile,bench_window_to_ns,3664
-router_tile,cell_area_um2,4991.99
+router_tile,cell_area_um2,4933.11
 router_tile,core_area_um2,8893.22
 router_tile,die_area_um2,9341.35
 router_tile,excepted_endpoints,2704
 router_tile,exceptions,8
-router_tile,hold_slack_ns,0.003358
+router_tile,hold_slack_ns,0.004126
 router_tile,max_delays_ns,1
 router_tile,period_ns,1
-router_tile,power_mw,23.3764
-router_tile,setup_slack_ns,0.00261
-router_tile,synth_cells,30883
+router_tile,power_mw,23.0309
+router_tile,setup_slack_ns,0.005434
+router_tile,synth_cells,30409
 router_tile,timed_endpoints,22416
-router_tile,wire_length_um,209626
+router_tile,wire_length_um,203705
