@@ -260,6 +260,7 @@ module network_complex
 
   logic [7:0]           queue_level    [TILES];
   logic [TILES-1:0]     queue_flit_taken;
+  logic [TILES-1:0]     queue_flit_sent;
   logic [8*TILES-1:0]   queue_level_bus;
 
   // ring segment i enters tile i, segment TILES returns to the master
@@ -590,7 +591,8 @@ module network_complex
       .out_valid   (inject_valid[t]),
       .out_ready   (inject_ready[t]),
       .level       (queue_level[t]),
-      .flit_taken  (queue_flit_taken[t])
+      .flit_taken  (queue_flit_taken[t]),
+      .flit_sent   (queue_flit_sent[t])
     );
 
     eject_stage eject (
@@ -649,7 +651,8 @@ module network_complex
     .access_wdata     (top_wdata),
     .access_rdata     (top_rdata),
     .queue_level      (queue_level_bus),
-    .queue_flit_taken (queue_flit_taken)
+    .queue_flit_taken (queue_flit_taken),
+    .queue_flit_sent  (queue_flit_sent)
   );
 
   // top chains are stitched after placement

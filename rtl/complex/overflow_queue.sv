@@ -15,7 +15,8 @@ module overflow_queue
   output logic                 out_valid,
   input  logic                 out_ready,
   output logic [7:0]           level,
-  output logic                 flit_taken
+  output logic                 flit_taken,
+  output logic                 flit_sent
 );
 
   localparam int RAM_DEPTH      = 128;
@@ -23,7 +24,6 @@ module overflow_queue
   localparam int CAPACITY       = RAM_DEPTH + PREFETCH_DEPTH;
 
   logic                 online;
-  logic [7:0]           level_count;
   logic [7:0]           level_next;
   logic                 held_valid;
   logic [FLIT_BITS-1:0] held_flit;
@@ -155,9 +155,9 @@ module overflow_queue
   // drops exactly when the queue will hold CAPACITY flits. The tile's
   // inject_ready stays 0 until its configuration copy arrives, and the
   // first 1 seen on it after reset opens the queue.
-  assign at_capacity    = (level_count == 8'(CAPACITY));
-  assign below_capacity = (level_count == 8'(CAPACITY - 1));
-  assign level_next     = level_count + 8'(in_fire) - 8'(out_fire);
+  assign at_capacity    = (level == 8'(CAPACITY));
+  assign below_capacity = (level == 8'(CAPACITY - 1));
+  assign level_next     = level + 8'(in_fire) - 8'(out_fire);
   assign ready_next     = (online | out_ready)
                         & (out_fire | !(at_capacity | (below_capacity & in_fire)));
 
@@ -169,26 +169,20 @@ module overflow_queue
     end
   end
 
-  // The level output is a counter of its own, with its own adder, so
-  // that the top's logic that reads it does not draw the queue's count
-  // away from the queue and lengthen the path from the inject port to
-  // ready. Synthesis would merge the two equal registers, so both are
-  // kept.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      level_count <= '0;
-    end else begin
-      level_count <= level_next;
-    end
-  end
-
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level <= '0;
     end else begin
-      level <= level + 8'(in_fire) - 8'(out_fire);
+      level <= level_next;
+    end
+  end
+
+  // A flit leaves, for the top's copy of the level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_sent <= 1'b0;
+    end else begin
+      flit_sent <= out_fire;
     end
   end
 

@@ -17,7 +17,8 @@ module top_registers (
 
   // queues, core side
   input  logic [63:0] queue_level,
-  input  logic [7:0]  queue_flit_taken
+  input  logic [7:0]  queue_flit_taken,
+  input  logic [7:0]  queue_flit_sent
 );
 
   localparam logic [7:0] ADDR_CONTROL = 8'h03;
@@ -72,6 +73,7 @@ module top_registers (
   assign restart = take & snapshot_clear;
 
   for (genvar t = 0; t < 8; t++) begin : queue_count
+    logic [7:0] level_seen;
     logic [7:0] level;
     logic [7:0] highest;
     logic [7:0] highest_now;
@@ -80,7 +82,17 @@ module top_registers (
     logic       highest_clk;
     logic       level_snapshot_clk;
 
-    assign level       = queue_level[8*t +: 8];
+    // The queue's level arrives a cycle late and is brought up to date
+    // from the queue's registered in and out transfers, so that no path
+    // runs from an inject port across the strip to this logic.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n)
+        level_seen <= 8'h00;
+      else
+        level_seen <= queue_level[8*t +: 8];
+    end
+
+    assign level       = level_seen + 8'(queue_flit_taken[t]) - 8'(queue_flit_sent[t]);
     assign highest_now = (level > highest) ? level : highest;
 
     // flits taken

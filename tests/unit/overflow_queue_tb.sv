@@ -27,7 +27,8 @@ module overflow_queue_tb;
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .level       (level),
-    .flit_taken  (flit_taken)
+    .flit_taken  (flit_taken),
+    .flit_sent   ()
   );
 
   always #500 clk = ~clk;
