@@ -83,4 +83,7 @@ complex_signoff_v11,network_complex,signoff,e1994ef,2.3,,1.9,,82,6308,,whole sig
 tile_rebuild_v12,router_tile,final,e947466,5.4,0,4.1,,0,4933.1,34199,make tile-place and tile-final at 8 threads on an empty build folder with the link code of 088fb09 (about 8 + 54 min); detailed route 39 min to 0 markers; ECO one corner a session: 3 cells swapped; setup +5.4 ps SS hold +17.2 ps SS +4.1 ps FF (margins 5 and 3 ps met)
 tile_signoff_v12,router_tile,signoff,e947466,5.4,,4.1,,0,4933.1,,signoff run --record -j 3 (about 36 min): SIGNOFF PASS; power 23.03 mW; IR 0.487% VDD 0.482% VSS; mutants 28 of 30 and 14 of 20; coverage 100% lines 100% branches
 complex_place_v12a,network_complex,detail_place,088fb09,-130.4,-194.2,,,,5161.0,38412,make complex-place COMPLEX_THREADS=12 on the views of the placed tile_rebuild_v12; ni_3_inject_valid to tile[3].queue.in_ready; queue level registers drawn 350 um west by the top registers; clock tree stage -179.5 ps; stopped at global route
-complex_place_v12,network_complex,detail_place,cdeb531,0.7,0,,,,5253.5,39113,as complex_place_v12a with a level counter of its own for the top; worst ni_5_inject_valid to tile[5].queue.level[4]
+complex_place_v12,network_complex,detail_place,b7350e2,0.7,0,,,,5253.5,39113,as complex_place_v12a with a level counter of its own for the top; worst ni_5_inject_valid to tile[5].queue.level[4]
+complex_cts_v12,network_complex,cts,b7350e2,-11.7,-29.3,-5.0,,,6176.1,46860,clock tree stage on complex_place_v12; hold repair stopped at -5.2 ps at FF (RSZ-0064); spread 88.1 ps SS on placement parasitics
+complex_grt_v12,network_complex,global_route,b7350e2,-54.5,-484.5,-10.7,,,6342.4,49189,global route stage; repair stopped at -58.1 ps on ni_3_inject_valid to tile[3].queue.level[7] (the top's counter 350 um west of the port); run stopped in detailed route
+complex_place_v13,network_complex,detail_place,be75859,-24.6,-111.7,,,,5259.2,39406,make complex-place COMPLEX_THREADS=12 with the top's level brought up to date from flit_taken and flit_sent; worst ni_4_inject_valid to tile[4].queue.level[6]; the queues' level registers 200 to 300 um west of their queues

@@ -1,0 +1,109 @@
+.. ------------------------------------------------------------------
+.. complex_route_thirteenth.rst   Complex rebuilt on the mended RTL
+.. ------------------------------------------------------------------
+
+==================================================
+Complex: rebuild on the mended RTL (sixth build)
+==================================================
+
+The link code and the readies at reset changed at commit 088fb09, so
+the complex is rebuilt by make on an empty build folder, on the views of
+the tile rebuilt and signed off in runs/tile_route_fourth.rst. Every
+stage runs by make at 12 threads (``COMPLEX_THREADS=12``).
+
+1. Placement: the queue level drawn west
+========================================
+
+The first placement (088fb09) missed setup by 130.4 ps, and the clock
+tree stage's repair left -179.5 ps:
+
+.. code-block:: text
+
+   -130.4  19 ni_3_inject_valid    tile[3].queue.in_ready$_SDFF_PP0_/D
+    -42.4  16 ni_4_inject_valid    tile[4].queue.in_ready$_SDFF_PP0_/D
+   stage cts        wns  -179.5 tns   -1759.2 hold_fast    7.5 hold_slow   12.1 spread 67.0
+
+The path left the port, crossed the strip to the queue's level logic
+and came back to ``in_ready`` beside the port (two wire chains of about
+270 ps each). The level registers of queues 2, 3 and 4 stood at x 155
+to 172 um, some 350 um west of their queues at x 360 to 600 um, drawn
+there by the top registers' highest-level comparator and snapshot,
+which read the level of every queue. The stage was stopped at global
+route.
+
+Two changes followed. First the queue kept two equal counters, each
+with its own adder and both kept through synthesis (commit b7350e2), one
+for its ready logic and one for the top. A try that shared the adder
+left both registers in the west (-63.3 ps). With separate adders the
+placed slack was +0.7 ps, but the top's counter stayed in the west with
+its adder, and at global route the path from the port across the strip
+to it missed by 58.1 ps:
+
+.. code-block:: text
+
+   final |  0 | 169 | 10 | 0 | 22 | +0.0% | -58.140 | -131.5 | -527.8 | 16 | tile\[3\].queue.level\[7\]$_SDFF_PN0_/D
+
+That run was stopped in detailed route. Since commit be75859 the queue
+has one level register again and gives its registered out transfer
+(``flit_sent``) beside ``flit_taken``. The top registers take each level
+a cycle late (``level_seen``) and add ``flit_taken`` and subtract
+``flit_sent``, which gives the queue's level of the same cycle, so no
+path runs from an inject port to the top's logic:
+
+.. code-block:: text
+
+   worst slack max -24.64
+   -24.6  16 ni_4_inject_valid     tile[4].queue.level[6]$_SDFF_PN0_/D
+   -17.0  15 ni_4_inject_valid     tile[4].queue.in_ready$_SDFF_PP0_/D
+
+The level registers of queues 2 to 5 still stand at x 213 to 293 um,
+west of their queues, so the path from the port to them is long; the
+fourth build placed at -27.2 ps and its clock tree stage closed setup
+to -2.8 ps.
+
+2. Clock tree
+=============
+
+The clock tree stage of the run with two counters (b7350e2), stopped
+later in detailed route:
+
+.. code-block:: text
+
+   stage tree       wns   -89.9 tns    -625.9 hold_fast  -88.2 hold_slow  -88.1 spread 90.6 cells 40937 area 5569.7
+   stage cts        wns   -11.7 tns     -29.3 hold_fast   -5.0 hold_slow    4.8 spread 88.1 cells 46860 area 6176.1
+
+Setup repair reached +0.08 ps; hold repair stopped at -5.2 ps at FF
+(RSZ-0064) on ``tile[6].queue.level_count[2]``, and its buffers took
+setup to -11.7 ps. The core_clk spread on placement parasitics is
+88.1 ps at SS (the fifth build's 78.2 ps).
+
+3. The sixth build on be75859
+=============================
+
+``make complex-final COMPLEX_THREADS=12`` from the placement of
+be75859. The stage reports read as below (two corners, placement
+parasitics at the tree stage, global-route parasitics after it):
+
+.. code-block:: text
+
+   stage tree       wns   -91.5 tns   -1532.8 hold_fast  -58.2 hold_slow  -63.8 spread 70.3 cells 41281 area 5621.6
+   stage cts        wns   -39.5 tns    -112.3 hold_fast    5.1 hold_slow   13.3 spread 71.6 cells 46912 area 6198.3
+   stage routed     wns   -76.2 tns   -2962.0 hold_fast  -19.7 hold_slow  -46.3 spread 73.9 cells 46973 area 6212.5
+   stage grt        wns   -41.6 tns    -187.8 hold_fast   -9.9 hold_slow   10.7 spread 97.7 cells 48476 area 6315.4
+
+The clock tree stage's setup repair stopped at -43.1 ps on
+``tile[4].queue.in_ready`` (RSZ-0062); its hold repair met the 10 ps
+margin with 1,132 buffers. At global route the setup repair left
+-41.6 ps on 9 endpoints, the same path, and the hold stage placed 1,422
+delay cells, leaving 77 pins short (worst -32.9 ps at
+``master.rsp_rdata[2]`` SI). The core_clk spread on global-route
+parasitics is 97.7 ps at SS.
+
+The worst paths all run from ``ni_4_inject_valid`` and
+``ni_5_inject_valid`` to their queue's level and ready registers, which
+the placer leaves 200 to 300 um west of the queue. Two placement
+experiments on the same netlist, in a scratch build at 3 threads:
+
+- Inclusive regions (``odb::dbRegion_create``) over each queue's span
+  of the strip, with the queue's 393 cells added: the placement came out
+  identical, worst -24.64 ps, so neither placer honoured them.
