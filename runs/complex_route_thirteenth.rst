@@ -107,3 +107,16 @@ experiments on the same netlist, in a scratch build at 3 threads:
 - Inclusive regions (``odb::dbRegion_create``) over each queue's span
   of the strip, with the queue's 393 cells added: the placement came out
   identical, worst -24.64 ps, so neither placer honoured them.
+- The queue's flops that the global placer left outside that span moved
+  to its nearer end before legalization (8 to 12 a queue): the combinational
+  cells between them keep no hierarchical name and stayed behind, and
+  the placed slack fell to -137.0 ps.
+
+- ``-timing_driven_net_weight_max 5`` on the global placement: the
+  placement came out identical (-24.64 ps). The timing-driven iterations
+  report a worst slack of -4 ns (GPL-0106) while the placed design's
+  worst is -130 ps before repair, so the placer's net reweighting serves
+  other paths than the queue's; which ones was not traced.
+
+None of the three is in the flow. The sixth build goes on with the
+placement of be75859.
