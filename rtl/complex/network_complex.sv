@@ -258,10 +258,8 @@ module network_complex
   logic [TILES-1:0]     eject_valid;
   logic [TILES-1:0]     eject_ready;
 
-  logic [7:0]           queue_level    [TILES];
   logic [TILES-1:0]     queue_flit_taken;
   logic [TILES-1:0]     queue_flit_sent;
-  logic [8*TILES-1:0]   queue_level_bus;
 
   // ring segment i enters tile i, segment TILES returns to the master
   logic [TILES:0]       ring_valid;
@@ -590,7 +588,7 @@ module network_complex
       .out_flit    (inject_flit[t]),
       .out_valid   (inject_valid[t]),
       .out_ready   (inject_ready[t]),
-      .level       (queue_level[t]),
+      .level       (),
       .flit_taken  (queue_flit_taken[t]),
       .flit_sent   (queue_flit_sent[t])
     );
@@ -605,8 +603,6 @@ module network_complex
       .out_valid (ni_eject_valid[t]),
       .out_ready (ni_eject_ready[t])
     );
-
-    assign queue_level_bus[8*t +: 8] = queue_level[t];
   end
 
   // ring master and top registers
@@ -650,7 +646,6 @@ module network_complex
     .access_addr      (top_addr),
     .access_wdata     (top_wdata),
     .access_rdata     (top_rdata),
-    .queue_level      (queue_level_bus),
     .queue_flit_taken (queue_flit_taken),
     .queue_flit_sent  (queue_flit_sent)
   );

@@ -16,7 +16,6 @@ module top_registers (
   output logic [31:0] access_rdata,
 
   // queues, core side
-  input  logic [63:0] queue_level,
   input  logic [7:0]  queue_flit_taken,
   input  logic [7:0]  queue_flit_sent
 );
@@ -82,14 +81,16 @@ module top_registers (
     logic       highest_clk;
     logic       level_snapshot_clk;
 
-    // The queue's level arrives a cycle late and is brought up to date
-    // from the queue's registered in and out transfers, so that no path
-    // runs from an inject port across the strip to this logic.
+    // The top counts each queue's level itself, a cycle late, from the
+    // queue's registered in and out transfers, and adds the transfers of
+    // the last edge to give the queue's level of the same cycle. Only
+    // the two transfer bits cross the strip, so the queue's own level
+    // logic stays beside the queue and its inject port.
     always_ff @(posedge core_clk) begin
       if (!core_rst_n)
         level_seen <= 8'h00;
       else
-        level_seen <= queue_level[8*t +: 8];
+        level_seen <= level;
     end
 
     assign level       = level_seen + 8'(queue_flit_taken[t]) - 8'(queue_flit_sent[t]);
