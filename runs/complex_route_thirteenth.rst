@@ -77,11 +77,11 @@ Setup repair reached +0.08 ps; hold repair stopped at -5.2 ps at FF
 setup to -11.7 ps. The core_clk spread on placement parasitics is
 88.1 ps at SS (the fifth build's 78.2 ps).
 
-3. The sixth build on be75859
-=============================
+3. The run on be75859
+=====================
 
 ``make complex-final COMPLEX_THREADS=12`` from the placement of
-be75859. The stage reports read as below (two corners, placement
+be75859, stopped in detailed route. The stage reports read as below (two corners, placement
 parasitics at the tree stage, global-route parasitics after it):
 
 .. code-block:: text
@@ -118,5 +118,25 @@ experiments on the same netlist, in a scratch build at 3 threads:
   worst is -130 ps before repair, so the placer's net reweighting serves
   other paths than the queue's; which ones was not traced.
 
-None of the three is in the flow. The sixth build goes on with the
-placement of be75859.
+None of the three is in the flow.
+
+4. Only the transfers cross the strip
+=====================================
+
+The eight long level nets to the top registers outweighed the two
+transfer nets to the port and the ready logic, so wire length alone drew
+the level logic west. From commit 648c36d the top counts each queue's
+level itself, a cycle late, from the queue's registered transfers
+(``flit_taken``, ``flit_sent``) and adds the last edge's transfers, which
+gives the queue's level of the same cycle. Placed in a scratch build at
+3 threads:
+
+.. code-block:: text
+
+   worst slack max 63.63      (after global placement; -129.97 on be75859)
+   worst slack max 61.39      (detailed placement; -24.64 on be75859)
+     61.4   9 ni_2_inject_valid     tile[2].queue.level[4]$_SDFF_PN0_/D
+     80.2  10 ni_0_inject_valid     tile[0].queue.level[5]$_SDFF_PN0_/D
+
+The bench's 12 runs and coverage pass on it. The sixth build restarted
+from synthesis on 648c36d, ``make complex-final COMPLEX_THREADS=12``.

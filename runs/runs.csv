@@ -87,3 +87,6 @@ complex_place_v12,network_complex,detail_place,b7350e2,0.7,0,,,,5253.5,39113,as 
 complex_cts_v12,network_complex,cts,b7350e2,-11.7,-29.3,-5.0,,,6176.1,46860,clock tree stage on complex_place_v12; hold repair stopped at -5.2 ps at FF (RSZ-0064); spread 88.1 ps SS on placement parasitics
 complex_grt_v12,network_complex,global_route,b7350e2,-54.5,-484.5,-10.7,,,6342.4,49189,global route stage; repair stopped at -58.1 ps on ni_3_inject_valid to tile[3].queue.level[7] (the top's counter 350 um west of the port); run stopped in detailed route
 complex_place_v13,network_complex,detail_place,be75859,-24.6,-111.7,,,,5259.2,39406,make complex-place COMPLEX_THREADS=12 with the top's level brought up to date from flit_taken and flit_sent; worst ni_4_inject_valid to tile[4].queue.level[6]; the queues' level registers 200 to 300 um west of their queues
+complex_cts_v13,network_complex,cts,be75859,-39.5,-112.3,5.1,,,6198.3,46912,clock tree stage; setup repair stopped at -43.1 ps on tile[4].queue.in_ready; 1132 hold buffers; spread 71.6 ps SS on placement parasitics
+complex_grt_v13,network_complex,global_route,be75859,-41.6,-187.8,-9.9,,,6315.4,48476,global route stage; 1422 delay cells with 77 pins short; spread 97.7 ps SS; run stopped in detailed route for 648c36d
+complex_place_t14,network_complex,detail_place,648c36d,61.4,0,,,,,,scratch build at 3 threads: the top counts each queue's level from flit_taken and flit_sent; worst ni_2_inject_valid to tile[2].queue.level[4]
