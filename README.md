@@ -28,11 +28,11 @@ that failed before the change and passes after it:
   reset reaches the queue or the ring master, so no transfer is taken at
   the edge that resets them (interface section 6.7).
 
-From commit be75859 the top registers take each queue's level a cycle
-late and bring it up to date from the queue's registered transfers, so
-that the top's logic no longer draws the queue's level and ready logic
-across the strip; the complex's placed setup slack went from -130.4 ps
-to -24.6 ps (runs/complex_route_thirteenth.rst).
+From commit 648c36d the top registers count each queue's level
+themselves from the queue's registered transfers, so that only two bits
+a queue cross the strip and the queue's level and ready logic stays
+beside its inject port; the complex's placed setup slack went from
+-130.4 ps to +61.4 ps (runs/complex_route_thirteenth.rst).
 
 **Router tile: signed off.** Rebuilt by `make tile-place` and
 `make tile-final` on an empty build folder with this RTL (commit
@@ -57,9 +57,9 @@ below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 7.0 flits per tile per cycle | 7.000 | `signoff --only bench` (be75859), run `test=sustained` |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 20.6 s of simulation | `network_complex.bench` (be75859) |
-| Coverage, lines and branches | 90% | tile 100% and 100%, complex 100% and 100% (one listed exclusion) | `router_tile` (e947466), `network_complex.bench` (be75859) |
+| Throughput, sustained workload | at least 7.0 flits per tile per cycle | 7.000 | `signoff --only bench` (648c36d), run `test=sustained` |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 28.8 s of simulation (machine loaded) | `network_complex.bench` (648c36d) |
+| Coverage, lines and branches | 90% | tile 100% and 100%, complex 100% and 100% (one listed exclusion) | `router_tile` (e947466), `network_complex.bench` (648c36d) |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 14 of 20 (e947466); complex 26 of 30 and 18 of 20 (be75859, in CI) | `router_tile`, `network_complex.mutants` |
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +5.4 ps, worst hold +4.1 ps | `router_tile` (e947466) |
