@@ -140,3 +140,13 @@ gives the queue's level of the same cycle. Placed in a scratch build at
 
 The bench's 12 runs and coverage pass on it. The sixth build restarted
 from synthesis on 648c36d, ``make complex-final COMPLEX_THREADS=12``.
+
+.. code-block:: text
+
+   stage tree       wns   -17.6 tns     -62.7 hold_fast  -59.3 hold_slow  -69.0 spread 59.1 cells 40947 area 5590.2
+   stage cts        wns     9.2 tns       0.0 hold_fast    7.7 hold_slow    6.7 spread 59.3 cells 46824 area 6190.0
+
+The detailed placement at 12 threads gave the same +61.4 ps as the
+scratch build at 3. The clock tree stage meets setup and hold on
+placement parasitics, with a core_clk spread of 59.3 ps at SS (the fifth
+build's 78.2 ps).

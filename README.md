@@ -43,7 +43,10 @@ its stated margins, one corner a session: setup +5.4 ps at SS, hold
 
 **Network complex: rebuild in progress.** The complex is being rebuilt by
 `make complex-final` (12 threads) on the signed-off tile's views;
-runs/complex_route_thirteenth.rst records how far it has gone. Until it
+runs/complex_route_thirteenth.rst records how far it has gone. On
+648c36d its clock tree stage reads setup +9.2 ps, hold +7.7 ps at FF and
++6.7 ps at SS, and a core_clk spread of 59.3 ps at SS on placement
+parasitics (fifth build: -2.8 ps, hold -12.4 ps at SS, 78.2 ps). Until it
 is signed off again, the complex figures in the table below are those of
 its fifth build, on the RTL before 088fb09 (commit e1994ef,
 runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
@@ -60,7 +63,7 @@ below.
 | Throughput, sustained workload | at least 7.0 flits per tile per cycle | 7.000 | `signoff --only bench` (648c36d), run `test=sustained` |
 | Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 28.8 s of simulation (machine loaded) | `network_complex.bench` (648c36d) |
 | Coverage, lines and branches | 90% | tile 100% and 100%, complex 100% and 100% (one listed exclusion) | `router_tile` (e947466), `network_complex.bench` (648c36d) |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 14 of 20 (e947466); complex 26 of 30 and 18 of 20 (be75859, in CI) | `router_tile`, `network_complex.mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 14 of 20 (e947466); complex 26 of 30 and 18 of 20 (4839510, in CI) | `router_tile`, `network_complex.mutants` |
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +5.4 ps, worst hold +4.1 ps | `router_tile` (e947466) |
 | Tile clock skew | 80 ps | 36.8 ps at SS (final stage report); sign-off's port skew 18.8 ps at SS against 50 ps | build/tile/reports/stages.txt, `router_tile` (e947466) |
@@ -83,7 +86,7 @@ RTL to GDS by make, signed off; the complex's floorplan, placement and
 power grid; the project's own scan
 shift, four-state reset, flat timing, skew, SLVT, floorplan, power and
 IR checks, each seen to fail on bad inputs; CI with coverage and mutants
-(a clean-checkout run of `.ci/run` at be75859 passed, exit 0, in 1,476 s
+(a clean-checkout run of `.ci/run` at 4839510 passed, exit 0, in 1,501 s
 with an empty HOME, above the 20-minute aim).
 
 Open (each is a row of signoff/pending with its figure, from the fifth
