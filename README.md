@@ -9,7 +9,7 @@ placed eight times. The design is described in `doc/specification.rst`,
 its ports and registers in `doc/interface.rst`, the review of its plan
 in `doc/design_review.rst` and its integration in `doc/integration.rst`.
 
-![Routed router tile](runs/tile_routed.png)
+![Routed router tile, rebuilt at e947466](runs/tile_routed.png)
 
 ## Status
 
@@ -52,8 +52,6 @@ its fifth build, on the RTL before 088fb09 (commit e1994ef,
 runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
 (slack, electrical, clocks, drc and parasitics among them) and left
 routing, lvs and ir open.
-
-![Routed router tile](runs/tile_routed.png)
 
 The targets of the specification against what was measured are listed
 below.
