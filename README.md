@@ -53,6 +53,8 @@ runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
 (slack, electrical, clocks, drc and parasitics among them) and left
 routing, lvs and ir open.
 
+![Routed network complex, fifth build (e1994ef)](runs/complex_routed.png)
+
 The targets of the specification against what was measured are listed
 below.
 
