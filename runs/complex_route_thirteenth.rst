@@ -150,3 +150,14 @@ The detailed placement at 12 threads gave the same +61.4 ps as the
 scratch build at 3. The clock tree stage meets setup and hold on
 placement parasitics, with a core_clk spread of 59.3 ps at SS (the fifth
 build's 78.2 ps).
+
+At global route (clock nets first, then the signal nets, repair and the
+hold delay cells):
+
+.. code-block:: text
+
+   stage routed     wns  -107.2 tns   -1857.2 hold_fast   -4.7 hold_slow    2.0 spread 69.8 cells 46902 area 6208.2
+   stage grt        wns     0.3 tns       0.0 hold_fast    3.2 hold_slow   15.7 spread 69.8 cells 47533 area 6261.3
+
+The fifth build read hold -6.0 ps at FF and a core_clk spread of
+83.6 ps at the same stage.

@@ -91,3 +91,4 @@ complex_cts_v13,network_complex,cts,be75859,-39.5,-112.3,5.1,,,6198.3,46912,cloc
 complex_grt_v13,network_complex,global_route,be75859,-41.6,-187.8,-9.9,,,6315.4,48476,global route stage; 1422 delay cells with 77 pins short; spread 97.7 ps SS; run stopped in detailed route for 648c36d
 complex_place_t14,network_complex,detail_place,648c36d,61.4,0,,,,,,scratch build at 3 threads: the top counts each queue's level from flit_taken and flit_sent; worst ni_2_inject_valid to tile[2].queue.level[4]
 complex_cts_v14,network_complex,cts,648c36d,9.2,0,6.7,,,6190.0,46824,make complex-final COMPLEX_THREADS=12 on an empty complex folder; placement +61.4 ps; clock tree stage hold +7.7 ps FF +6.7 ps SS; spread 59.3 ps SS on placement parasitics
+complex_grt_v14,network_complex,global_route,648c36d,0.3,0,3.2,,,6261.3,47533,global route stage; hold +3.2 ps FF +15.7 ps SS; spread 69.8 ps SS on global-route parasitics
