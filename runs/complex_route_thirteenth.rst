@@ -161,3 +161,16 @@ hold delay cells):
 
 The fifth build read hold -6.0 ps at FF and a core_clk spread of
 83.6 ps at the same stage.
+
+The detailed route took 1 h 28 min at 12 threads (peak 25.0 GB) and
+left 83 markers (fifth build: 81): 66 shorts, 64 of them against the
+tiles' obstructions at their link pins (M4 19, M5 18, M6 30 by layer,
+counting both shapes), two between nets (near_out_word[148] and [186];
+net27023 and net27145), 14 metal spacing and 3 end-of-line.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44845.     (round 0)
+   [INFO DRT-0199]   Number of violations = 6665.      (round 1)
+   [INFO DRT-0199]   Number of violations = 83.        (last round)
+   [INFO DRT-0267] cpu time = 12:50:25, elapsed time = 01:28:19, memory = 19248.34 (MB), peak = 24987.66 (MB)

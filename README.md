@@ -46,7 +46,10 @@ its stated margins, one corner a session: setup +5.4 ps at SS, hold
 runs/complex_route_thirteenth.rst records how far it has gone. On
 648c36d its clock tree stage reads setup +9.2 ps, hold +7.7 ps at FF and
 +6.7 ps at SS, and a core_clk spread of 59.3 ps at SS on placement
-parasitics (fifth build: -2.8 ps, hold -12.4 ps at SS, 78.2 ps). Until it
+parasitics (fifth build: -2.8 ps, hold -12.4 ps at SS, 78.2 ps). Its
+global route stage reads setup +0.3 ps and hold +3.2 ps at FF, spread
+69.8 ps, and its detailed route left 83 markers, 64 of them shorts
+against the tiles' obstructions at their link pins as before. Until it
 is signed off again, the complex figures in the table below are those of
 its fifth build, on the RTL before 088fb09 (commit e1994ef,
 runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
