@@ -174,3 +174,18 @@ net27023 and net27145), 14 metal spacing and 3 end-of-line.
    [INFO DRT-0199]   Number of violations = 6665.      (round 1)
    [INFO DRT-0199]   Number of violations = 83.        (last round)
    [INFO DRT-0267] cpu time = 12:50:25, elapsed time = 01:28:19, memory = 19248.34 (MB), peak = 24987.66 (MB)
+
+The flavour-swap stage (5_3) on the extracted route:
+
+.. code-block:: text
+
+   eco start: setup -91.6 ps at SS, hold -27.0 ps at FF, -10.7 ps at SS
+   eco setup round 1: 922 cells swapped, setup 11.2 ps at SS
+   eco hold round 1: 298 buffers slowed, hold -24.0 ps at FF
+   eco swapped 1265 cells
+   eco end: setup 11.2 ps at SS, hold -24.0 ps at FF, -1.9 ps at SS
+
+The fifth build read setup -20.8 ps at SS and hold -15.1 ps at FF after
+the same stage. The hold stage (5_4), the two closing rounds (5_5, 5_6),
+the Vt swaps (5_7), the final stage and sign-off had not run when this
+record was written; the make run was going on in the hold stage.

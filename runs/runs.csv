@@ -93,3 +93,4 @@ complex_place_t14,network_complex,detail_place,648c36d,61.4,0,,,,,,scratch build
 complex_cts_v14,network_complex,cts,648c36d,9.2,0,6.7,,,6190.0,46824,make complex-final COMPLEX_THREADS=12 on an empty complex folder; placement +61.4 ps; clock tree stage hold +7.7 ps FF +6.7 ps SS; spread 59.3 ps SS on placement parasitics
 complex_grt_v14,network_complex,global_route,648c36d,0.3,0,3.2,,,6261.3,47533,global route stage; hold +3.2 ps FF +15.7 ps SS; spread 69.8 ps SS on global-route parasitics
 complex_route_v14,network_complex,detailed_route,648c36d,,,,,83,,,detailed route at 12 threads in 1 h 28 min (peak 25.0 GB); 44845 markers after round 0 and 6665 after round 1; 66 shorts (64 against tile obstructions at link pins) 14 spacing 3 end-of-line
+complex_eco_v14,network_complex,eco,648c36d,11.2,,-24.0,,83,,,swap stage on the extracted route: 922 cells swapped for setup (from -91.6 ps) and 298 hold buffers slowed; hold -24.0 ps FF -1.9 ps SS

@@ -41,15 +41,19 @@ PASS** (runs/tile_route_fourth.rst). The flavour-swap ECO now works to
 its stated margins, one corner a session: setup +5.4 ps at SS, hold
 +4.1 ps at FF, both over the 5 ps and 3 ps margins.
 
-**Network complex: rebuild in progress.** The complex is being rebuilt by
-`make complex-final` (12 threads) on the signed-off tile's views;
-runs/complex_route_thirteenth.rst records how far it has gone. On
-648c36d its clock tree stage reads setup +9.2 ps, hold +7.7 ps at FF and
+**Network complex: rebuild not complete.** Its rebuild from an empty
+build folder by `make complex-final` (12 threads, commit 648c36d), on
+the signed-off tile's views, has run through the flavour-swap stage
+(runs/complex_route_thirteenth.rst). Its clock tree stage reads setup +9.2 ps, hold +7.7 ps at FF and
 +6.7 ps at SS, and a core_clk spread of 59.3 ps at SS on placement
 parasitics (fifth build: -2.8 ps, hold -12.4 ps at SS, 78.2 ps). Its
 global route stage reads setup +0.3 ps and hold +3.2 ps at FF, spread
 69.8 ps, and its detailed route left 83 markers, 64 of them shorts
-against the tiles' obstructions at their link pins as before. Until it
+against the tiles' obstructions at their link pins as before. After
+the flavour-swap stage the extracted route reads setup +11.2 ps at SS
+and hold -24.0 ps at FF and -1.9 ps at SS (fifth build: -20.8 ps and
+-15.1 ps at FF). The hold stage, the closing ECO rounds, the final stage
+and sign-off of the sixth build have not run yet. Until it
 is signed off again, the complex figures in the table below are those of
 its fifth build, on the RTL before 088fb09 (commit e1994ef,
 runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
