@@ -90,6 +90,9 @@ module network_complex_tb;
   localparam logic [11:0] DEFLECT_DEST = 12'h600;
   localparam logic [9:0]  DEFLECT_AGE  = 10'h0AA;
 
+  localparam logic [47:0] LFSR_SEED      = 48'hA5A5_5A5A_C3C3;
+  localparam int          QUEUE_CAPACITY = 131;
+
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int COPY_CYCLES     = 12;
 
@@ -260,6 +263,8 @@ module network_complex_tb;
   int highest_far_age;
   int highest_age;
   int left_from_ni [TILES];
+  int ni_held      [TILES];
+  bit ni_opened    [TILES];
   int forced_age;
   bit ring_reset_window;
 
@@ -1114,8 +1119,10 @@ module network_complex_tb;
     live_count--;
     count_left++;
     last_exit_cycle = cycle;
-    if (record_kind[id] == 1)
+    if (record_kind[id] == 1) begin
       left_from_ni[record_source[id]]++;
+      ni_held[record_source[id]]--;
+    end
     if (age > highest_age)
       highest_age = age;
     if (port < LINKS && age > highest_far_age)
@@ -1153,6 +1160,7 @@ module network_complex_tb;
       count_accepted[t] = 0;
       count_ejected[t] = 0;
       eject_hold[t] = 0;
+      ni_held[t] = 0;
     end
   endfunction
 
@@ -1415,10 +1423,23 @@ module network_complex_tb;
           record_may_lose[id] = 0;
           record_in_reset[id] = 1;
         end
+        if (record_state[id] == LIVE)
+          ni_held[t]++;
         count_accepted[t]++;
         ni_present[t] = -1;
       end
     end
+  endfunction
+
+  // A queue holds no more than the flits of its port still in the complex,
+  // so below its capacity it must be ready once it has opened after reset.
+  function automatic void watch_inject_ready(int t);
+    if (!core_rst_n || core_reset_pending)
+      ni_opened[t] = 0;
+    else if (ni_inject_ready[t])
+      ni_opened[t] = 1;
+    else if (ni_opened[t] && ni_held[t] < QUEUE_CAPACITY)
+      fail($sformatf("ni_%0d_inject_ready low with %0d flits of the port in the complex", t, ni_held[t]));
   endfunction
 
   function automatic void receive_eject(int t);
@@ -1478,8 +1499,10 @@ module network_complex_tb;
     if (bench_on) begin
       for (int link = 0; link < link_count; link++)
         receive_far(link);
-      for (int t = 0; t < tile_count; t++)
+      for (int t = 0; t < tile_count; t++) begin
         receive_eject(t);
+        watch_inject_ready(t);
+      end
       watch_core_reset();
     end
     for (int link = 0; link < link_count; link++)
@@ -2898,7 +2921,28 @@ module network_complex_tb;
     near_retire(0);
     near_retire(1);
     set_traffic(MIXED, 30, 20);
+    far_ends_down();
     wait_cycles(100);
+  endtask
+
+  // Every far end goes through its own core reset at once, so every far
+  // lane retires remotely and answers with DOWN.
+  task automatic far_ends_down();
+    for (int link = 0; link < link_count; link++) begin
+      peer_state[link] = PEER_DOWN;
+      peer_hold_down[link] = 1;
+    end
+    for (int t = 0; t < tile_count; t++)
+      wait_link_state(t, 6'h15, 6'h00, 6'h2A, 20);
+    for (int link = 0; link < link_count; link++)
+      if (!far_out_down[link] || far_out_word[link] != DOWN_WORD)
+        fail($sformatf("%s not down with its far end down", port_name(link)));
+
+    for (int link = 0; link < link_count; link++) begin
+      peer_next_idle_b[link] = 0;
+      peer_hold_down[link] = 0;
+    end
+    wait_all_active();
   endtask
 
   // Every tile of one parity retires its three near links, so each near
@@ -3188,6 +3232,8 @@ module network_complex_tb;
               i == 0 || i == 3);
     end
 
+    lfsr_ages();
+
     // saturated and slowly ageing traffic
     forced_age = 1023;
     set_traffic(MIXED, 20, 0);
@@ -3204,6 +3250,58 @@ module network_complex_tb;
         fail($sformatf("tile %0d MAX_AGE %0d after saturated flits", t, snap_max_age[t][9:0]));
 
     max_age_rounds();
+  endtask
+
+  function automatic logic [47:0] lfsr_step(logic [47:0] state);
+    return {state[46:0], state[47] ^ state[46] ^ state[20] ^ state[19]};
+  endfunction
+
+  // The LFSR holds its reset value in the first cycle after the core
+  // reset, which ends at the fifth edge after the release, and route
+  // compute uses it in the cycle after the flit's DEC edge. A flit driven
+  // in bench cycle c therefore meets the state c - release - 2 steps on.
+  function automatic logic [47:0] lfsr_for_flit(int sent);
+    logic [47:0] state;
+    state = LFSR_SEED;
+    for (int i = 0; i < sent - core_release_cycle - 2; i++)
+      state = lfsr_step(state);
+    return state;
+  endfunction
+
+  // An age of 600 rises only when the lane's seven LFSR bits are zero.
+  // Every far input gets one flit in a cycle that meets a zero field and
+  // one in the cycle after, each ejected at its own tile.
+  task automatic lfsr_ages();
+    int ids [TILES][2];
+    int expected [2];
+    int due;
+    int lane;
+    logic [47:0] state;
+    for (int d = 0; d < dimension_count; d++) begin
+      lane = 2 * d + 1;
+      due = cycle + 20;
+      state = lfsr_for_flit(due);
+      while (state[7 * lane +: 7] != 0) begin
+        state = lfsr_step(state);
+        due++;
+      end
+      state = lfsr_step(state);
+      expected[0] = 601;
+      expected[1] = state[7 * lane +: 7] == 0 ? 601 : 600;
+
+      for (int t = 0; t < tile_count; t++)
+        for (int i = 0; i < two; i++)
+          send_lone(3 * t + d, tile_dest[t], 600, 0, due + i, ids[t][i]);
+      for (int t = 0; t < tile_count; t++)
+        for (int i = 0; i < two; i++) begin
+          wait_done(ids[t][i], 400);
+          if (record_exit_port[ids[t][i]] != EXIT_EJECT + t || record_exit_age[ids[t][i]] != expected[i])
+            fail($sformatf("flit aged 600 on lane %0d of tile %0d in cycle %0d left on %s with age %0d, expected %0d",
+                           lane, t, due + i, port_name(record_exit_port[ids[t][i]]),
+                           record_exit_age[ids[t][i]], expected[i]));
+        end
+      wait_cycles(4);
+    end
   endtask
 
   task automatic check_max_age(int expected, string what);
@@ -3317,6 +3415,48 @@ module network_complex_tb;
     near_wait(0);
     near_wait(1);
     inject_across_resets();
+    errors_in_wait();
+  endtask
+
+  // Errors received in WAIT count, and the return from WAIT keeps the
+  // level, so every far link retires locally as it leaves WAIT. Only the
+  // applied enable that ends LOCAL clears the level and brings it back.
+  // DECAY 15 keeps the level for the whole case.
+  task automatic errors_in_wait();
+    int tag;
+    set_traffic(MIXED, 20, 10);
+    for (int t = 0; t < tile_count; t++)
+      ring_issue(1, t, ERROR_LIMIT_ADDR, 32'hF04, tag);
+    apply_all();
+    core_reset_assert();
+    wait_cycles(60);
+    core_reset_release(5, LINK_STATE_ADDR);
+
+    // The tiles leave reset at the fifth edge after the release and stay
+    // in WAIT for 16 cycles, so eight errors from the seventh edge on are
+    // all received in WAIT.
+    wait_cycles(6);
+    for (int link = 0; link < link_count; link++) begin
+      fault_defaults(link);
+      fault_when[link] = ON_EVERY;
+      fault_xor[link] = 96'h1 << ((13 + 5 * link) % 96);
+      fault_cycles[link] = 8;
+      fault_on[link] = 1;
+    end
+    wait_core_ready();
+    for (int t = 0; t < tile_count; t++)
+      wait_link_state(t, 6'h15, 6'h2A, 6'h00, 20);
+    for (int link = 0; link < link_count; link++)
+      if (fault_on[link]) begin
+        fault_on[link] = 0;
+        fail($sformatf("bench could not place eight errors on link %0d", link));
+      end
+
+    for (int t = 0; t < tile_count; t++)
+      ring_issue(1, t, LINK_ENABLE_ADDR, 32'h3F, tag);
+    apply_all();
+    wait_all_active();
+    wait_cycles(100);
   endtask
 
   // Every queue is offered a new flit in every cycle across several core
