@@ -225,7 +225,7 @@ $(COMPLEX_BUILD)/5_3_eco.odb: $(COMPLEX_BUILD)/5_3_eco.inputs.sha
 # again
 $(COMPLEX_BUILD)/5_4_hold.inputs.sha: $(COMPLEX_BUILD)/5_3_eco.odb FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_3_eco.odb $(COMPLEX_BUILD)/5_2_route.spef $(COMPLEX_DIR)/eco_hold.tcl \
-	  $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_DIR)/hold_cells.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
+	  $(COMPLEX_DIR)/route_session.tcl $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_DIR)/hold_cells.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/5_4_hold.odb: $(COMPLEX_BUILD)/5_4_hold.inputs.sha
 	$(COMPLEX_ROUTE_OPENROAD) $(COMPLEX_DIR)/eco_hold.tcl || { rm -f $@; exit 1; }
@@ -240,7 +240,7 @@ COMPLEX_CLOSE = mkdir -p $(COMPLEX_BUILD)/logs $(COMPLEX_BUILD)/reports && \
 
 $(COMPLEX_BUILD)/5_5_close.inputs.sha: $(COMPLEX_BUILD)/5_4_hold.odb FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_4_hold.odb $(COMPLEX_DIR)/eco_close.tcl \
-	  $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
+	  $(COMPLEX_DIR)/route_session.tcl $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/5_5_close.odb: $(COMPLEX_BUILD)/5_5_close.inputs.sha
 	rm -f $@ $(COMPLEX_BUILD)/5_5_slow.odb $(COMPLEX_BUILD)/5_5_plan.tcl $(COMPLEX_BUILD)/5_5_setup.tcl
@@ -252,7 +252,7 @@ $(COMPLEX_BUILD)/5_5_close.odb: $(COMPLEX_BUILD)/5_5_close.inputs.sha
 $(COMPLEX_BUILD)/5_6_close.inputs.sha: $(COMPLEX_BUILD)/5_5_close.odb FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_5_close.odb $(COMPLEX_BUILD)/reports/5_5_route_drc.rpt \
 	  $(COMPLEX_DIR)/eco_close.tcl $(COMPLEX_DIR)/clock_trim.tcl \
-	  $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
+	  $(COMPLEX_DIR)/route_session.tcl $(COMPLEX_DIR)/route_layers.tcl $(COMPLEX_COMMON)/route_markers.tcl $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/5_6_close.odb: $(COMPLEX_BUILD)/5_6_close.inputs.sha
 	rm -f $@ $(COMPLEX_BUILD)/5_6_ring.odb $(COMPLEX_BUILD)/5_6_slow.odb $(COMPLEX_BUILD)/5_6_plan.tcl \

@@ -947,72 +947,18 @@ dict for {name _} $edited_nets {
 if {[llength $unguided]} {
   error "eco close: [llength $unguided] nets have no guides after the global route: [lrange $unguided 0 9]"
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-# A net whose pin the router finds no access point for (DRT-1231) loses
-# its wire and the route runs again, up to five times; if it still
-# fails, the stage stops.
-# The nets that such a stop named in an earlier run of this stage on the
-# same build folder lose their wires first: each stop costs a restart of
-# the whole route (on the fifth build, tile[7].eject.skid_flit[47] SE in
-# round 0 and core_reset.synchronizer.first SI in round 2, both on nets
-# that still had their old wire; routed from scratch, both passed).
-set access_file $reports/${prefix}_access_nets.txt
-if {[file exists $access_file]} {
-  set file [open $access_file]
-  foreach name [split [string trim [read $file]] \n] {
-    set net [$block findNet $name]
-    if {$name eq "" || $net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    puts "eco close: net $name, named by an earlier stop, loses its wire"
-  }
-  close $file
-}
-set routed 0
-for {set try 1} {$try <= 5 && !$routed} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route \
-                       -output_drc           $reports/${prefix}_route_drc.rpt \
-                       -drc_report_iter_step 4 \
-                       -droute_end_iter      16 \
-                       -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} { set routed 1; break }
-  set cleared 0
-  foreach {_ pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-    puts "eco close: route try $try stopped at $pin_name; net [$net getName] loses its wire"
-    set file [open $access_file a]
-    puts $file [$net getName]
-    close $file
-  }
-  if {!$cleared} break
-}
-if {!$routed} { error "eco close: the route failed ($message)" }
-# Every listed net with two pins or more must now have a wire.
-set unrouted {}
-dict for {name _} $edited_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [pin_count $net] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend unrouted $name }
-}
-if {[llength $unrouted]} {
-  error "eco close: [llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 9]"
-}
-source $::env(FLOW_COMMON)/route_markers.tcl
-puts "eco close: router violations [route_markers $reports/${prefix}_route_drc.rpt]"
-# Timing here reads the old nets' parasitics and none on the new ones;
-# the final stage extracts the new route and reports.
+# The session's timing reads the old nets' parasitics and none on the
+# new ones; the final stage extracts the new route and reports.
 close_report end
-# The first run of this stage stopped here on a Tcl error ('invalid command
-# name "new"') without a trace; the trace is printed, and the database is
-# then written by the command underneath write_db.
-if {[catch {write_db $build/${prefix}_close.odb} message]} {
-  puts "eco close: write_db failed: $message"
-  puts $::errorInfo
-  ord::write_db_cmd $build/${prefix}_close.odb
+
+# A net whose pin the router finds no access point for (DRT-1231) loses
+# its wire and the route runs again in a new session, up to five times;
+# if it still fails, the stage stops. On the fifth build the stops were
+# tile[7].eject.skid_flit[47] SE in round 0 and core_reset.synchronizer.first
+# SI in round 2, both on nets that still had their old wire; routed from
+# scratch, both passed.
+source $::env(COMPLEX_DIR)/route_session.tcl
+if {![route_session::run "eco close" $prefix $build/${prefix}_close.odb [dict keys $edited_nets]]} {
+  error "eco close: the route failed"
 }
 if {![file exists $build/${prefix}_close.odb]} { error "eco close: no database written" }

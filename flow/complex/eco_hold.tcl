@@ -149,45 +149,22 @@ if {$inserted} {
       if {[[$guide getLayer] getName] eq "M8"} { odb::dbGuide_destroy $guide }
     }
   }
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  # On the fourth build the router stopped twice with DRT-1231 (no access
-  # point) on the SE pin of tile[5].queue.held_flit[53], a flop in the
-  # die's lowest rows that no new cell stood beside, on a net the stage
-  # had not touched. Such a net loses its wire too, and the route runs
-  # again, up to four times. If it still fails, the delay cells are left
+  # The session's timing reads the old nets' extracted parasitics and
+  # none on the new ones; the final stage extracts the new route.
+  hold_report end
+
+  # A stop with DRT-1231 on a net that the stage did not touch (on the
+  # fourth build the SE pin of tile[5].queue.held_flit[53], a flop that no
+  # new cell stood beside) costs that net its wire, and the route runs
+  # again in a new session. If it still fails, the delay cells are left
   # out: the stage writes the swap stage's database unchanged and says so,
   # and the final stage and sign-off report the hold misses that stay.
-  set routed 0
-  for {set try 1} {$try <= 5 && !$routed} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route \
-                         -output_drc           $reports/5_4_route_drc.rpt \
-                         -drc_report_iter_step 4 \
-                         -droute_end_iter      16 \
-                         -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} { set routed 1; break }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    set cleared 0
-    foreach {_ pin_name} $pins {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-      puts "eco hold: route try $try stopped ($message) at $pin_name; net [$net getName] loses its wire"
-    }
-    if {!$cleared} break
-  }
-  if {!$routed} {
-    puts "eco hold: the route of the delay cells failed ($message); no delay cell is kept, $db_in is written as $db_out"
+  source $::env(COMPLEX_DIR)/route_session.tcl
+  if {![route_session::run "eco hold" 5_4 $db_out [dict keys $edited_nets]]} {
+    puts "eco hold: the route of the delay cells failed; no delay cell is kept, $db_in is written as $db_out"
     file copy -force $db_in $db_out
-    exit
   }
-  source $::env(FLOW_COMMON)/route_markers.tcl
-  puts "eco hold: router violations [route_markers $reports/5_4_route_drc.rpt]"
+  exit
 }
-# Timing here still reads the old nets' extracted parasitics and none
-# on the new ones; the final stage extracts the new route and reports.
 hold_report end
 write_db $db_out
