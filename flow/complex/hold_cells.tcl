@@ -6,8 +6,8 @@
 # defined and the SDC read. Slacks are in the SDC's unit, ps.
 #
 # hold_cells::insert MARGIN SETUP_MARGIN PER_ENDPOINT PREFIX puts up to
-# PER_ENDPOINT delay cells (HB1xp67) between each endpoint pin that
-# misses MARGIN at FF or SS and its net, at the pin. A cell stays only
+# PER_ENDPOINT delay cells (HB1xp67) in front of each endpoint pin that
+# misses MARGIN at FF or SS (see insertion_pin for where). A cell stays only
 # where it raises the pin's hold slack and the setup slack through the
 # pin at SS keeps SETUP_MARGIN, or was already below it and loses
 # nothing. Output ports are counted and left alone. It returns a dict:
@@ -45,6 +45,32 @@ proc hold_cells::endpoints {margin} {
   return $names
 }
 
+# The cells go in front of the pin, or in front of the buffer chain that
+# drives it alone. A tile's link inputs are fed from the ports through an
+# input buffer and a wire buffer, and cells beside the tile's pin edge
+# crowd the channel where every link wire enters the tile: on the sixth
+# build the hold stage's 751 cells there sent 40 long link nets into
+# tile[4] round detours of 550 um in the incremental global route (76 um
+# straight), and setup at SS fell to -440 ps. So the point moves back
+# through buffers whose output has this pin as its only load, up to the
+# first buffer whose input is a port's net.
+proc hold_cells::insertion_pin {iterm} {
+  for {set step 0} {$step < 4} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUFx|HB[1-4]x)} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]} break
+    if {[[$input getNet] getSigType] ne "SIGNAL"} break
+    set iterm $input
+  }
+  return $iterm
+}
+
 proc hold_cells::insert {margin setup_margin per_endpoint prefix} {
   variable cell_name
   set block  [ord::get_db_block]
@@ -61,12 +87,13 @@ proc hold_cells::insert {margin setup_margin per_endpoint prefix} {
     set pin   [get_pins $name]
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "" || $iterm eq "NULL"} { error "no instance pin $name in the database" }
+    set iterm [insertion_pin $iterm]
     for {set n 0} {$n < $per_endpoint} {incr n} {
       set hold [pin_hold $pin]
       if {$hold >= $margin} break
       set setup_before [pin_slack $pin max $slow]
 
-      # one cell between the pin and its net
+      # one cell between the insertion pin and its net
       set net  [$iterm getNet]
       set box  [$iterm getBBox]
       while {[$block findInst "${prefix}[incr index]"] ne "NULL"} {}
