@@ -186,6 +186,139 @@ The flavour-swap stage (5_3) on the extracted route:
    eco end: setup 11.2 ps at SS, hold -24.0 ps at FF, -1.9 ps at SS
 
 The fifth build read setup -20.8 ps at SS and hold -15.1 ps at FF after
-the same stage. The hold stage (5_4), the two closing rounds (5_5, 5_6),
-the Vt swaps (5_7), the final stage and sign-off had not run when this
-record was written; the make run was going on in the hold stage.
+the same stage. The stages after it follow.
+
+5. Hold stage: a second route try in the same session
+=====================================================
+
+The hold stage (5_4) placed its delay cells and routed the touched nets:
+
+.. code-block:: text
+
+   hold cells: 589 endpoints under the 3 ps margin (0 output ports, left alone), 751 delay cells, 64 pins left short
+   eco hold: 1318 cells beside the new ones, 1695 more nets routed again
+
+The first route try stopped in round 0 on a flop's scan enable that no
+new cell touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin tile\[1\].queue.out_flit\[2\]$_DFF_P_/SE does not have access point
+   eco hold: route try 1 stopped (DRT-1231) at tile\[1\].queue.out_flit\[2\]$_DFF_P_/SE; net net18907 loses its wire
+
+The stage then ran ``detailed_route`` again in the same session, as it
+had done since the fourth build. That try began its count at the first
+try's 11,437 markers and stood still from round 2 on:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27073.     (round 0)
+   [INFO DRT-0199]   Number of violations = 12699.     (round 1)
+   [INFO DRT-0199]   Number of violations = 11796.     (round 3)
+   [INFO DRT-0199]   Number of violations = 11667.     (round 11)
+
+Of the markers of round 8, 5,709 were shorts between signal nets. The
+router keeps the first try's partial wires in its own state, and the
+second try routes against them; the fifth build's first closing round,
+whose third try routed in the same way, had likewise ended with 790
+markers against 89 for a route without a stop (runs/complex_route_eleventh.rst).
+The run was stopped in round 12.
+
+Since then both ECO stages route in a session of their own
+(``flow/complex/route_session.tcl``). The stage writes its guided
+database, and a fresh openroad reads it and routes. A stop lists the
+pin's net in the stage's access file and ends with status 3, and the
+next try, again in a new session, starts with that net's wire removed.
+Nets that earlier stops listed lose their wires before the first try.
+On a copy of the routed tile with three nets' wires removed, the first
+session stopped with DRT-1231 on ``link[4].receive.lane_flit[29]`` SE,
+listed net3832, and the second session routed (16 rounds, 59 min at 3
+threads) with 0 markers.
+
+The hold stage on the same database, with net18907 listed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15636.     (round 0)
+   [INFO DRT-0199]   Number of violations = 1258.      (round 1)
+   [INFO DRT-0199]   Number of violations = 204.       (round 15)
+   eco hold: router violations 204
+
+Of the 204 markers, 179 lie against the tiles' obstructions (tile[0]
+51, tile[7] 40, tile[4] 23, tile[3] 21, tile[2] 20, tile[5] 19), on M4
+to M6, where the delay cells at the tiles' link inputs crowd the pin
+edges. The fifth build's hold stage left 102.
+
+6. Closing round 1 on that database: detours into tile[4]
+=========================================================
+
+The closing round's extraction of the hold stage's route read setup
+-439.5 ps at SS, against +11.2 ps after the swap stage:
+
+.. code-block:: text
+
+   eco close slow start: setup -439.5 ps, hold 9.5 ps
+   eco close setup: wire26564 BUFx6f_ASAP7_75t_R -> BUFx24_ASAP7_75t_R, tile[4].router/z_far_in_down at -364.7 ps
+   eco close slew: net26564 (wire26564, BUFx6f_ASAP7_75t_R) stays at 1589.2 ps
+   eco close slow end: setup -364.7 ps, hold -14.1 ps
+
+Every failing path ran from a link input port through its input buffer
+and wire buffer into tile[4] (z_far_in) or tile[7]. The hold stage had
+put a delay cell beside each of these tile pins, so the wire buffer's
+net was routed again to it. Net26564 runs 76 um straight from wire26564
+(x 524 um, y 32 um) to the tile's pin; its guides after the hold stage's
+incremental global route, which ended with congestion (GRT-0115),
+spanned 552 um, against 133 um before, and its extracted capacitance
+rose from 24.2 to 97.7 fF. Of the hold stage's 751 delay cells, 613
+stood within 3 um of a tile, as did 358 of the global route stage's 551.
+The round was stopped in its route, since no sizing recovers such a
+wire.
+
+The delay cells now go in front of the buffer chain that drives the
+pin alone (``hold_cells::insertion_pin``), up to the first buffer whose
+input is a port's net; for net26564 that is in front of wire26564, 76 um
+from the tile. The chain restarted at global route (commit 36e8fb0):
+
+.. code-block:: text
+
+   hold cells: 464 endpoints under the 10 ps margin (0 output ports, left alone), 575 delay cells, 18 pins left short
+   stage grt        wns     0.3 tns       0.0 hold_fast    3.2 hold_slow   15.7 spread 69.8 cells 47557 area 6262.7
+
+Of the 575 cells, 269 stand within 3 um of a tile (358 before). Those
+stay at their pin because its net has more than one load or a driver
+that is not a buffer (a tile's output, for one). The detailed route
+then started again.
+
+7. Detailed route and swap stage with the moved hold cells
+==========================================================
+
+The detailed route took 1 h 21 min at 12 threads (peak 25.1 GB) and
+left 73 markers (83 before the change): 65 shorts, 71 of the 73 against
+the tiles' obstructions at their link pins (tile[0] 25, tile[7] 24,
+tile[4] 16, tile[3] 6, counting both shapes), and the two net shorts
+near_out_word[148] with near_out_word[181], and net27036 with net27145.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44197.     (round 0)
+   [INFO DRT-0199]   Number of violations = 6743.      (round 1)
+   [INFO DRT-0199]   Number of violations = 73.        (last round)
+
+The west tiles, tile[0] and tile[7], keep most of the markers, where the
+west channel's M5 tracks are taken by the links.
+
+The swap stage and the hold stage's cells:
+
+.. code-block:: text
+
+   eco start: setup -91.9 ps at SS, hold -28.2 ps at FF, -12.3 ps at SS
+   eco end: setup 10.4 ps at SS, hold -25.1 ps at FF, -3.3 ps at SS
+   hold cells: 667 endpoints under the 3 ps margin (0 output ports, left alone), 894 delay cells, 0 pins left short
+   eco hold: 1946 cells beside the new ones, 2828 more nets routed again
+   eco hold end: setup 10.4 ps at SS, hold 3.0 ps at FF, 13.0 ps at SS
+
+Of the 894 delay cells, 254 stand within 3 um of a tile (613 of 751
+before), and no pin is left short (64 before). The hold figures still
+read the old nets' parasitics. In the guided database, 81 of the 1,416
+nets over 20 um that are routed again have guides more than twice
+their half-perimeter, the longest 182 um for 21 um.

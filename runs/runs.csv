@@ -94,3 +94,9 @@ complex_cts_v14,network_complex,cts,648c36d,9.2,0,6.7,,,6190.0,46824,make comple
 complex_grt_v14,network_complex,global_route,648c36d,0.3,0,3.2,,,6261.3,47533,global route stage; hold +3.2 ps FF +15.7 ps SS; spread 69.8 ps SS on global-route parasitics
 complex_route_v14,network_complex,detailed_route,648c36d,,,,,83,,,detailed route at 12 threads in 1 h 28 min (peak 25.0 GB); 44845 markers after round 0 and 6665 after round 1; 66 shorts (64 against tile obstructions at link pins) 14 spacing 3 end-of-line
 complex_eco_v14,network_complex,eco,648c36d,11.2,,-24.0,,83,,,swap stage on the extracted route: 922 cells swapped for setup (from -91.6 ps) and 298 hold buffers slowed; hold -24.0 ps FF -1.9 ps SS
+complex_hold_v14,network_complex,eco_hold,92ee5c5,,,,,,,,hold stage on 5_3 of the sixth build: 751 delay cells (613 within 3 um of a tile); route try 2 in the same session after DRT-1231 stood at 11667 markers in round 11 and was stopped
+complex_hold_v14b,network_complex,eco_hold,55af375,,,,,204,,,hold stage again with each route try in its own session; 204 markers (179 against tile obstructions)
+complex_close1_v14,network_complex,eco_close,55af375,-364.7,,-14.1,,,,,closing round 1 slow session on the hold stage's extraction: setup -439.5 ps at start; 550 um guide detours into tile[4]; stopped in its route
+complex_grt_v15,network_complex,global_route,36e8fb0,0.3,0,3.2,,,6262.7,47557,hold cells in front of the single-load buffer chain: 575 delay cells (269 within 3 um of a tile; 358 before)
+complex_route_v15,network_complex,detailed_route,36e8fb0,,,,,73,,,detailed route at 12 threads in 1 h 21 min (peak 25.1 GB); 71 of 73 markers against tile obstructions at link pins
+complex_eco_v15,network_complex,eco,36e8fb0,10.4,,-25.1,,73,,,swap stage: setup from -91.9 ps; hold -25.1 ps FF -3.3 ps SS; hold stage then placed 894 delay cells (254 within 3 um of a tile) with 0 pins short

@@ -42,23 +42,33 @@ its stated margins, one corner a session: setup +5.4 ps at SS, hold
 +4.1 ps at FF, both over the 5 ps and 3 ps margins.
 
 **Network complex: rebuild not complete.** Its rebuild from an empty
-build folder by `make complex-final` (12 threads, commit 648c36d), on
-the signed-off tile's views, has run through the flavour-swap stage
-(runs/complex_route_thirteenth.rst). Its clock tree stage reads setup +9.2 ps, hold +7.7 ps at FF and
-+6.7 ps at SS, and a core_clk spread of 59.3 ps at SS on placement
-parasitics (fifth build: -2.8 ps, hold -12.4 ps at SS, 78.2 ps). Its
-global route stage reads setup +0.3 ps and hold +3.2 ps at FF, spread
-69.8 ps, and its detailed route left 83 markers, 64 of them shorts
-against the tiles' obstructions at their link pins as before. After
-the flavour-swap stage the extracted route reads setup +11.2 ps at SS
-and hold -24.0 ps at FF and -1.9 ps at SS (fifth build: -20.8 ps and
--15.1 ps at FF). The hold stage, the closing ECO rounds, the final stage
-and sign-off of the sixth build have not run yet. Until it
-is signed off again, the complex figures in the table below are those of
-its fifth build, on the RTL before 088fb09 (commit e1994ef,
-runs/complex_route_twelfth.rst): the whole sign-off run passed 25 checks
-(slack, electrical, clocks, drc and parasitics among them) and left
-routing, lvs and ir open.
+build folder by `make complex-final` (12 threads, RTL of 648c36d), on
+the signed-off tile's views, reached the hold stage twice and was
+stopped both times (runs/complex_route_thirteenth.rst, sections 5 to 7):
+
+- The hold stage's second route try, after a stop with DRT-1231, ran in
+  the same session and routed against the first try's partial wires
+  (11,667 markers after 11 rounds). Since commit 55af375 every ECO route
+  try runs in a session of its own (`flow/complex/route_session.tcl`).
+  The hold stage then left 204 markers.
+- Its 751 delay cells stood beside the tiles' pins, and the incremental
+  global route sent 40 long link nets into tile[4] round 550 um
+  detours, so the closing round read setup -439.5 ps at SS. Since
+  commit 36e8fb0 the delay cells go in front of the buffer chain that
+  drives the pin alone.
+
+On 36e8fb0 the chain restarted at global route: setup +0.3 ps and hold
++3.2 ps at FF; detailed route 1 h 21 min, 73 markers, 71 of them against
+the tiles' obstructions at their link pins (83 before); swap stage setup
++10.4 ps at SS, hold -25.1 ps at FF and -3.3 ps at SS; the hold stage
+placed 894 delay cells, 254 of them within 3 um of a tile (613 before),
+with no pin left short. Its route, the closing rounds, the final stage,
+sign-off and `make complex-handoff` on the final database have not run
+on this build. Until the complex is signed off again, the complex figures in the table
+below are those of its fifth build, on the RTL before 088fb09 (commit
+e1994ef, runs/complex_route_twelfth.rst): the whole sign-off run passed
+25 checks (slack, electrical, clocks, drc and parasitics among them) and
+left routing, lvs and ir open.
 
 ![Routed network complex, fifth build (e1994ef)](runs/complex_routed.png)
 
@@ -68,9 +78,9 @@ below.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 7.0 flits per tile per cycle | 7.000 | `signoff --only bench` (648c36d), run `test=sustained` |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 28.8 s of simulation (machine loaded) | `network_complex.bench` (648c36d) |
-| Coverage, lines and branches | 90% | tile 100% and 100%, complex 100% and 100% (one listed exclusion) | `router_tile` (e947466), `network_complex.bench` (648c36d) |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 14 of 20 (e947466); complex 26 of 30 and 18 of 20 (4839510, in CI) | `router_tile`, `network_complex.mutants` |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 23.5 s of simulation | `signoff --only bench,mutants` on the complex (0d390a1) |
+| Coverage, lines and branches | 90% | tile 100% and 100% (e947466), complex 100% and 100% (0d390a1, one listed exclusion) | `router_tile`, `signoff --only coverage` on the complex |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 18 of 20; complex 26 of 30 and 18 of 20 | `signoff --only bench,mutants -j 2` on both levels (0d390a1) |
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +5.4 ps, worst hold +4.1 ps | `router_tile` (e947466) |
 | Tile clock skew | 80 ps | 36.8 ps at SS (final stage report); sign-off's port skew 18.8 ps at SS against 50 ps | build/tile/reports/stages.txt, `router_tile` (e947466) |
@@ -80,7 +90,7 @@ below.
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
 | Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.487% VDD, 0.482% VSS | `router_tile` ir (e947466) |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass. Sign-off's ir on the fifth build: VDD 4.39%, VSS 4.15% against 1.8%, with each queue macro at its Liberty's 5.56 mW plus 3.0 mW; the lock now adds 0.0 mW, and no run has been made with it | `check-ir`, runs/complex_route_ninth.rst, runs/complex_route_twelfth.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass. Sign-off's ir on the fifth build: VDD 4.39%, VSS 4.15% against 1.8%, with each queue macro at its Liberty's 5.56 mW plus 3.0 mW; with the lock's 0.0 mW the command stops before analysis (a 'tool:' row) | `check-ir`, runs/complex_route_ninth.rst, runs/complex_route_twelfth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile` (e947466) |
 | Complex routing | no overflow, clean | fifth build (e1994ef): 82 router markers, 9 failing rule groups (89 markers, 74 of them shorts against the tiles' obstructions at link pins) and 3 shorts at sign-off | runs/complex_route_twelfth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows; complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
@@ -93,28 +103,45 @@ RTL to GDS by make, signed off; the complex's floorplan, placement and
 power grid; the project's own scan
 shift, four-state reset, flat timing, skew, SLVT, floorplan, power and
 IR checks, each seen to fail on bad inputs; CI with coverage and mutants
-(a clean-checkout run of `.ci/run` at 4839510 passed, exit 0, in 1,501 s
-with an empty HOME, above the 20-minute aim).
+(a clean-checkout run of `.ci/run` at 36e8fb0 passed in 1,608 s with an
+empty HOME, above the 20-minute aim, while a detailed route ran beside
+it). The four-state reset check passes on the tile's final netlist of
+e947466 (`make check-reset-tile`, 25 s).
 
 Open (each is a row of signoff/pending with its figure, from the fifth
 build until the rebuild is signed off):
 
-- The complex rebuild on the mended RTL through the closing ECO, its
-  whole sign-off run, and its hand-off views; `make complex-handoff`
-  has run only on a copy of the placed complex.
+- The complex rebuild on the mended RTL from its hold stage's route
+  through the closing ECO, its whole sign-off run, and its hand-off
+  views; `make complex-handoff` has run only on a copy of the placed
+  complex.
 - Flat timing (`check-flat-timing`): the long y link's setup, and hold
   where the tiles' insertion in flat timing exceeds their views'.
 - Routing markers, most against the tiles' obstructions at their link
   pins, where the west channel's M5 tracks are all taken by the links;
   the lvs shorts at a strap via, in the strip's register block and at
   tile[7]'s west edge.
-- Sign-off's IR drop of the complex, to be measured again with the
-  lock's new macro power (0.0 mW added to each macro's Liberty).
-- The lvs wells item, a 'tool:' row.
+- Sign-off's IR drop of the complex, a 'tool:' row: with the lock's
+  0.0 mW added to each queue macro, signoff 1.6d stops its ir check
+  before any analysis ("power.macro_mw: fakeregfile_128x64 must be a
+  macro of the layout, with a power above zero"), seen on the sixth
+  build's swap-stage database. The own `check-ir` stands in, with each
+  queue macro at the specification's 3 mW; its last figure is the
+  fourth build's.
+- The lvs wells item, a 'tool:' row, not tried again since no complex
+  GDS of the sixth build exists yet.
 - The single-link deflection limit of the livelock argument (review 3.1).
-- Surviving mutants: the complex's four survivors of 30 and two of 20
-  in control, and the tile's two of 30 and six of 20 in control, have no stronger
-  test yet.
+- Surviving mutants without a test: tile 17, 20, 98 and 106 of its draw,
+  complex 10, 15, 17, 28, 98 and 102 of its own (0d390a1). Five of them
+  are in the error logic of a near link (level clear, saturation, the
+  exact idle match, single-bit correction, the UE counter), which only
+  a neighbour tile's transmit register drives, with clean words, so no
+  bench reaches them without forcing a wire inside the complex, which
+  the gate-level runs of the same bench could not name. The others shift a
+  ring handshake's reset by one ring edge while the node is in reset,
+  make a near link's return 0 to 2 cycles late after its hold, or bring
+  a near link ACTIVE three cycles early with the same four idle words
+  sent, none of which the interface gives an exact latency for.
 - Known repeats: `checks/timing/mean_arrival.tcl` repeats flat timing's
   SPEF header reader, `flow/complex/clock_trim.tcl` the tile-view reader
   of `clock_balance.tcl`, `flow/complex/eco_vt.tcl` the slew-violator
@@ -123,7 +150,7 @@ build until the rebuild is signed off):
 
 The history of the complex's builds, its closing ECO rounds and their
 sign-off runs is kept in runs/complex_route_first.rst to
-runs/complex_route_twelfth.rst and in runs/runs.csv.
+runs/complex_route_thirteenth.rst and in runs/runs.csv.
 
 ## Tools
 
