@@ -322,3 +322,24 @@ before), and no pin is left short (64 before). The hold figures still
 read the old nets' parasitics. In the guided database, 81 of the 1,416
 nets over 20 um that are routed again have guides more than twice
 their half-perimeter, the longest 182 um for 21 um.
+
+The shorts at tile[0] and tile[7] lie 0.2 to 0.4 um inside the tiles'
+west edge (x 12.18 to 12.46 um) on M5 and M6, in pairs: the M5 and M6
+shapes of a via stack dropped onto an M4 link pin. The tile's abstract
+(``write_abstract_lef -bloat_occupied_layers``) gives one obstruction
+over the whole tile on each of M1 to M6, so any via at a pin shorts to
+it, and a wire can reach an M4 pin legally only along M4 from outside
+the tile. Where the channel's M4 and M5 are taken, the router's best
+path drops the via at the pin. An abstract whose obstructions follow
+the tile's own metal would leave room for those vias where the tile has
+none near its edge; it changes the views and so the whole complex, and
+has not been tried.
+
+The hold stage's route on this build stopped twice with DRT-1231, each
+time about ten minutes into round 0 and on the scan enable of a flop
+beside new cells (``tile[5].eject.out_flit[54]`` with net18980, then
+``tile[0].queue.out_flit[62]`` with net18867); each listed net lost its
+wire and the next try started in a new session. The third try was
+running when this record was written. Both nets stay listed in the
+build folder's access file, so a later run of the stage clears them
+before its first try.

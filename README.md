@@ -62,9 +62,11 @@ On 36e8fb0 the chain restarted at global route: setup +0.3 ps and hold
 the tiles' obstructions at their link pins (83 before); swap stage setup
 +10.4 ps at SS, hold -25.1 ps at FF and -3.3 ps at SS; the hold stage
 placed 894 delay cells, 254 of them within 3 um of a tile (613 before),
-with no pin left short. Its route, the closing rounds, the final stage,
-sign-off and `make complex-handoff` on the final database have not run
-on this build. Until the complex is signed off again, the complex figures in the table
+with no pin left short. Its route stopped twice with DRT-1231, and each
+listed net was cleared for a try in a new session; the third try was
+running at commit time. The closing rounds, the final stage, sign-off
+and `make complex-handoff` on the final database have not run on this
+build. Until the complex is signed off again, the complex figures in the table
 below are those of its fifth build, on the RTL before 088fb09 (commit
 e1994ef, runs/complex_route_twelfth.rst): the whole sign-off run passed
 25 checks (slack, electrical, clocks, drc and parasitics among them) and
@@ -118,7 +120,10 @@ build until the rebuild is signed off):
 - Flat timing (`check-flat-timing`): the long y link's setup, and hold
   where the tiles' insertion in flat timing exceeds their views'.
 - Routing markers, most against the tiles' obstructions at their link
-  pins, where the west channel's M5 tracks are all taken by the links;
+  pins, where the west channel's M5 tracks are all taken by the links.
+  On the sixth build they are via stacks dropped onto M4 pins inside the
+  tile's abstract, which obstructs all of M1 to M6; an abstract that
+  follows the tile's own metal is the next try (not run). Also open:
   the lvs shorts at a strap via, in the strip's register block and at
   tile[7]'s west edge.
 - Sign-off's IR drop of the complex, a 'tool:' row: with the lock's
