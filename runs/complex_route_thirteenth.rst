@@ -335,11 +335,14 @@ the tile's own metal would leave room for those vias where the tile has
 none near its edge; it changes the views and so the whole complex, and
 has not been tried.
 
-The hold stage's route on this build stopped twice with DRT-1231, each
-time about ten minutes into round 0 and on the scan enable of a flop
-beside new cells (``tile[5].eject.out_flit[54]`` with net18980, then
-``tile[0].queue.out_flit[62]`` with net18867); each listed net lost its
-wire and the next try started in a new session. The third try was
-running when this record was written. Both nets stay listed in the
+The hold stage's route on this build stopped three times with
+DRT-1231, each time about ten minutes into round 0 and on the scan
+enable of a flop in the strip (``tile[5].eject.out_flit[54]`` with
+net18980, ``tile[0].queue.out_flit[62]`` with net18867, then
+``tile[1].queue.out_flit[2]`` with net18907, the pin of the first
+stop in section 5); each listed net lost its wire and the next try
+started in a new session. The fourth try was running when this record
+was written. The stage allows five tries, and after a fifth stop it
+writes the swap stage's database without delay cells. Both nets stay listed in the
 build folder's access file, so a later run of the stage clears them
 before its first try.

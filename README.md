@@ -62,9 +62,9 @@ On 36e8fb0 the chain restarted at global route: setup +0.3 ps and hold
 the tiles' obstructions at their link pins (83 before); swap stage setup
 +10.4 ps at SS, hold -25.1 ps at FF and -3.3 ps at SS; the hold stage
 placed 894 delay cells, 254 of them within 3 um of a tile (613 before),
-with no pin left short. Its route stopped twice with DRT-1231, and each
-listed net was cleared for a try in a new session; the third try was
-running at commit time. The closing rounds, the final stage, sign-off
+with no pin left short. Its route stopped three times with DRT-1231, and
+each listed net was cleared for a try in a new session; the fourth of
+five tries was running at commit time. The closing rounds, the final stage, sign-off
 and `make complex-handoff` on the final database have not run on this
 build. Until the complex is signed off again, the complex figures in the table
 below are those of its fifth build, on the RTL before 088fb09 (commit
@@ -126,6 +126,11 @@ build until the rebuild is signed off):
   follows the tile's own metal is the next try (not run). Also open:
   the lvs shorts at a strap via, in the strip's register block and at
   tile[7]'s west edge.
+- The ECO routes stop with DRT-1231 on scan-enable pins of flops in
+  the strip that the stage did not touch, one pin a try; the hold stage
+  allows five tries, and after a fifth stop it keeps no delay cell.
+  The listed nets stay in the build folder's access file for the next
+  run, but a clean build meets the stops again.
 - Sign-off's IR drop of the complex, a 'tool:' row: with the lock's
   0.0 mW added to each queue macro, signoff 1.6d stops its ir check
   before any analysis ("power.macro_mw: fakeregfile_128x64 must be a
