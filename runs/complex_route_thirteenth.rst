@@ -341,8 +341,8 @@ enable of a flop in the strip (``tile[5].eject.out_flit[54]`` with
 net18980, ``tile[0].queue.out_flit[62]`` with net18867, then
 ``tile[1].queue.out_flit[2]`` with net18907, the pin of the first
 stop in section 5); each listed net lost its wire and the next try
-started in a new session. The fourth try was running when this record
-was written. The stage allows five tries, and after a fifth stop it
+started in a new session. The fourth try passed round 0 with 12,126
+markers and was in round 1 when this record was written. The stage allows five tries, and after a fifth stop it
 writes the swap stage's database without delay cells. Both nets stay listed in the
 build folder's access file, so a later run of the stage clears them
 before its first try.

@@ -64,7 +64,8 @@ the tiles' obstructions at their link pins (83 before); swap stage setup
 placed 894 delay cells, 254 of them within 3 um of a tile (613 before),
 with no pin left short. Its route stopped three times with DRT-1231, and
 each listed net was cleared for a try in a new session; the fourth of
-five tries was running at commit time. The closing rounds, the final stage, sign-off
+five tries had passed round 0 (12,126 markers) and was in round 1 at
+commit time. The closing rounds, the final stage, sign-off
 and `make complex-handoff` on the final database have not run on this
 build. Until the complex is signed off again, the complex figures in the table
 below are those of its fifth build, on the RTL before 088fb09 (commit
