@@ -208,8 +208,7 @@ Step  Action
       (interface, section 5.3).
 ====  ======================================================================
 
-A core reset alone must last at least 40 core cycles. While it lasts,
-every link output sends DOWN and ``ni_t_inject_ready`` is 0.
+A core reset alone must last at least 40 core cycles.
 
 7. Scan
 =======

@@ -93,7 +93,7 @@ below.
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
 | Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.487% VDD, 0.482% VSS | `router_tile` ir (e947466) |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass. Sign-off's ir on the fifth build: VDD 4.39%, VSS 4.15% against 1.8%, with each queue macro at its Liberty's 5.56 mW plus 3.0 mW; with the lock's 0.0 mW the command stops before analysis (a 'tool:' row) | `check-ir`, runs/complex_route_ninth.rst, runs/complex_route_twelfth.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass, with each queue macro at the specification's 3 mW. Sign-off's ir counts each queue macro at its own Liberty's power under the virus workload, 5.56 mW; on the sixth build's swap-stage database it reads VDD 2.99% and VSS 2.95% against 1.8% | `check-ir`, runs/complex_route_ninth.rst, runs/complex_ir_sixth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile` (e947466) |
 | Complex routing | no overflow, clean | fifth build (e1994ef): 82 router markers, 9 failing rule groups (89 markers, 74 of them shorts against the tiles' obstructions at link pins) and 3 shorts at sign-off | runs/complex_route_twelfth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows; complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
@@ -132,13 +132,11 @@ build until the rebuild is signed off):
   allows five tries, and after a fifth stop it keeps no delay cell.
   The listed nets stay in the build folder's access file for the next
   run, but a clean build meets the stops again.
-- Sign-off's IR drop of the complex, a 'tool:' row: with the lock's
-  0.0 mW added to each queue macro, signoff 1.6d stops its ir check
-  before any analysis ("power.macro_mw: fakeregfile_128x64 must be a
-  macro of the layout, with a power above zero"), seen on the sixth
-  build's swap-stage database. The own `check-ir` stands in, with each
-  queue macro at the specification's 3 mW; its last figure is the
-  fourth build's.
+- Sign-off's IR drop of the complex: 2.99% VDD and 2.95% VSS at virus
+  power against 1.8%, worst at the queue macros at the south strip's two
+  ends. Sign-off counts each queue macro at its Liberty's 5.56 mW, where
+  the specification takes 3 mW, and the strip draws 140 of the complex's
+  160 mW from one bump row (runs/complex_ir_sixth.rst).
 - The lvs wells item, a 'tool:' row, not tried again since no complex
   GDS of the sixth build exists yet.
 - The single-link deflection limit of the livelock argument (review 3.1).
