@@ -100,3 +100,7 @@ complex_close1_v14,network_complex,eco_close,55af375,-364.7,,-14.1,,,,,closing r
 complex_grt_v15,network_complex,global_route,36e8fb0,0.3,0,3.2,,,6262.7,47557,hold cells in front of the single-load buffer chain: 575 delay cells (269 within 3 um of a tile; 358 before)
 complex_route_v15,network_complex,detailed_route,36e8fb0,,,,,73,,,detailed route at 12 threads in 1 h 21 min (peak 25.1 GB); 71 of 73 markers against tile obstructions at link pins
 complex_eco_v15,network_complex,eco,36e8fb0,10.4,,-25.1,,73,,,swap stage: setup from -91.9 ps; hold -25.1 ps FF -3.3 ps SS; hold stage then placed 894 delay cells (254 within 3 um of a tile) with 0 pins short
+complex_hold_v15,network_complex,eco_hold,36e8fb0,10.4,,3.0,,172,,,hold stage: 894 delay cells; the three nets of earlier DRT-1231 stops cleared first; route try 1 in its own session with 172 markers; hold 13.0 ps at SS
+complex_close1_v15,network_complex,eco_close,36e8fb0,5.0,,9.4,,200,,,closing round 1: slew 54 drivers sized; setup from -1.8 ps; route try 1 stopped DRT-1231 at a level_held D pin (net _00027_), try 2 left 200 markers (185 shorts; 111 at tile[0] and tile[7], 16 between nets)
+complex_close2_v15,network_complex,eco_close,36e8fb0,4.3,,9.4,,400,,,closing round 2: 351 new and 48 resized cells; 3543 nets routed again; 400 markers (360 shorts: tile[3] 180; 65 between signal nets)
+complex_final_v15,network_complex,final,36e8fb0,2.3,0,2.1,,400,6340.3,48861,Vt stage 1 driver swapped; final stage report: hold 2.1 ps FF and 20.1 ps SS; 12 threads

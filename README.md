@@ -41,39 +41,30 @@ PASS** (runs/tile_route_fourth.rst). The flavour-swap ECO now works to
 its stated margins, one corner a session: setup +5.4 ps at SS, hold
 +4.1 ps at FF, both over the 5 ps and 3 ps margins.
 
-**Network complex: rebuild not complete.** Its rebuild from an empty
-build folder by `make complex-final` (12 threads, RTL of 648c36d), on
-the signed-off tile's views, reached the hold stage twice and was
-stopped both times (runs/complex_route_thirteenth.rst, sections 5 to 7):
+**Network complex: rebuilt to GDS, not signed off.** Its sixth build,
+from an empty build folder by `make complex-final COMPLEX_THREADS=12`
+(flow of 36e8fb0, RTL of 648c36d, on the signed-off tile's views),
+reached the final database and GDS (runs/complex_route_thirteenth.rst
+and runs/complex_route_fourteenth.rst). Its final stage report reads
+setup +2.3 ps at SS and hold +2.1 ps at FF, with 48,861 cells. Its
+closing rounds raised the router's markers from 172 to 400, 335 of them
+against the tiles' obstructions at their link pins.
+Its whole sign-off run, `signoff run signoff/network_complex.toml
+--record -j 12` on the final database and GDS, gives **SIGNOFF FAIL**:
+22 checks pass, slack among them (setup +2.3 ps, hold +0.2 ps, every
+mode and corner), and drc, clocks, electrical and levels fail, while
+routing, ir and lvs stay open. Each miss is now a row of signoff/pending
+(runs/complex_route_fourteenth.rst). `make complex-handoff` built the
+hand-off views from this final database.
 
-- The hold stage's second route try, after a stop with DRT-1231, ran in
-  the same session and routed against the first try's partial wires
-  (11,667 markers after 11 rounds). Since commit 55af375 every ECO route
-  try runs in a session of its own (`flow/complex/route_session.tcl`).
-  The hold stage then left 204 markers.
-- Its 751 delay cells stood beside the tiles' pins, and the incremental
-  global route sent 40 long link nets into tile[4] round 550 um
-  detours, so the closing round read setup -439.5 ps at SS. Since
-  commit 36e8fb0 the delay cells go in front of the buffer chain that
-  drives the pin alone.
+From commit 81e9337 the complex's grid is denser over the queue
+macros and the bump array's first row stands at the south edge, for the
+IR drop of section 4 of runs/complex_ir_sixth.rst. That grid has been
+placed and globally routed in a scratch build (3 threads), but not yet
+routed in detail or signed off, so every complex figure below is the
+sixth build's, whose grid is that of 36e8fb0.
 
-On 36e8fb0 the chain restarted at global route: setup +0.3 ps and hold
-+3.2 ps at FF; detailed route 1 h 21 min, 73 markers, 71 of them against
-the tiles' obstructions at their link pins (83 before); swap stage setup
-+10.4 ps at SS, hold -25.1 ps at FF and -3.3 ps at SS; the hold stage
-placed 894 delay cells, 254 of them within 3 um of a tile (613 before),
-with no pin left short. Its route stopped three times with DRT-1231, and
-each listed net was cleared for a try in a new session; the fourth of
-five tries had passed round 0 (12,126 markers) and was in round 1 at
-commit time. The closing rounds, the final stage, sign-off
-and `make complex-handoff` on the final database have not run on this
-build. Until the complex is signed off again, the complex figures in the table
-below are those of its fifth build, on the RTL before 088fb09 (commit
-e1994ef, runs/complex_route_twelfth.rst): the whole sign-off run passed
-25 checks (slack, electrical, clocks, drc and parasitics among them) and
-left routing, lvs and ir open.
-
-![Routed network complex, fifth build (e1994ef)](runs/complex_routed.png)
+![Routed network complex, sixth build (36e8fb0)](runs/complex_routed.png)
 
 The targets of the specification against what was measured are listed
 below.
@@ -87,15 +78,15 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +5.4 ps, worst hold +4.1 ps | `router_tile` (e947466) |
 | Tile clock skew | 80 ps | 36.8 ps at SS (final stage report); sign-off's port skew 18.8 ps at SS against 50 ps | build/tile/reports/stages.txt, `router_tile` (e947466) |
-| Complex skew and timing | 100 ps, met | fifth build (e1994ef): sign-off setup +2.3 ps, hold +1.9 ps; `check-skew` passes (core_clk 95.9 ps at SS, ring_clk 82.7 ps at FF); flat timing fails (setup -26.4 ps on the long y link, hold -4.2 ps at FF and -4.6 ps at SS) | runs/complex_route_twelfth.rst |
+| Complex skew and timing | 100 ps, met | sixth build (36e8fb0): sign-off setup +2.3 ps, hold +0.2 ps; `check-skew` fails (core_clk 102.1 ps at SS, ring_clk 82.0 ps); flat timing fails (setup -43.5 ps on the long link from tile[3] to tile[0], hold -12.7 ps at FF from input ports into the tiles) | runs/complex_route_fourteenth.rst |
 | SLVT share | at most 28% of cells | fifth build: tile 13.4%, top 2.4%, whole complex 12.3% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,409 at synthesis, 34,199 routed | `router_tile` (e947466) |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
 | Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.487% VDD, 0.482% VSS | `router_tile` ir (e947466) |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass, with each queue macro at the specification's 3 mW. Sign-off's ir counts each queue macro at its own Liberty's power under the virus workload, 5.56 mW; on the sixth build's swap-stage database it reads VDD 2.99% and VSS 2.95% against 1.8% | `check-ir`, runs/complex_route_ninth.rst, runs/complex_ir_sixth.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass, with each queue macro at the specification's 3 mW. Sign-off's ir counts each queue macro at its own Liberty's power under the virus workload, 5.56 mW; on the sixth build's final database it reads VDD 2.99% and VSS 2.95% against 1.8% | `check-ir`, runs/complex_ir_sixth.rst, runs/complex_route_fourteenth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile` (e947466) |
-| Complex routing | no overflow, clean | fifth build (e1994ef): 82 router markers, 9 failing rule groups (89 markers, 74 of them shorts against the tiles' obstructions at link pins) and 3 shorts at sign-off | runs/complex_route_twelfth.rst |
+| Complex routing | no overflow, clean | sixth build (36e8fb0): 400 router markers, 335 of them against the tiles' obstructions at link pins; sign-off's routing passes 4 of 22 items, drc fails 2 rules (9 markers at tile[3]'s west edge), lvs finds 11 shorts | runs/complex_route_fourteenth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows; complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface, review table and integration notes;
@@ -111,34 +102,36 @@ empty HOME, above the 20-minute aim, while a detailed route ran beside
 it). The four-state reset check passes on the tile's final netlist of
 e947466 (`make check-reset-tile`, 25 s).
 
-Open (each is a row of signoff/pending with its figure, from the fifth
-build until the rebuild is signed off):
+Open (each is a row of signoff/pending with its figure, from the sixth
+build):
 
-- The complex rebuild on the mended RTL from its hold stage's route
-  through the closing ECO, its whole sign-off run, and its hand-off
-  views; `make complex-handoff` has run only on a copy of the placed
-  complex.
-- Flat timing (`check-flat-timing`): the long y link's setup, and hold
-  where the tiles' insertion in flat timing exceeds their views'.
-- Routing markers, most against the tiles' obstructions at their link
-  pins, where the west channel's M5 tracks are all taken by the links.
-  On the sixth build they are via stacks dropped onto M4 pins inside the
-  tile's abstract, which obstructs all of M1 to M6; an abstract that
-  follows the tile's own metal is the next try (not run). Also open:
-  the lvs shorts at a strap via, in the strip's register block and at
-  tile[7]'s west edge.
-- The ECO routes stop with DRT-1231 on scan-enable pins of flops in
-  the strip that the stage did not touch, one pin a try; the hold stage
-  allows five tries, and after a fifth stop it keeps no delay cell.
-  The listed nets stay in the build folder's access file for the next
-  run, but a clean build meets the stops again.
+- Routing, drc and the lvs shorts: the router's 400 markers, nearly all
+  against the tiles' obstructions at their link pins, where the west
+  channel's M5 tracks are all taken by the links. The router drops via
+  stacks onto M4 pins inside the tile's abstract, which obstructs all of
+  M1 to M6, and closing round 2, which routed 3,543 nets again, doubled
+  the markers. An abstract that follows the tile's own metal is the next
+  try (not run). Sign-off's drc finds 9 markers and lvs 11 shorts, one of
+  them between VDD and VSS.
+- Clock slew at two gated-clock pins of the top's queue counters (79.5
+  ps at TT against 60 ps), each fed by an ICGx1 29 um away, and one
+  data slew (354 ps against 320 ps) that the Vt stage could not mend.
+- Flat timing (`check-flat-timing`) and skew (`check-skew`, 102.1 ps):
+  the long link from tile[3] to tile[0], hold from input ports into the
+  tiles, and tile[4]'s clock insertion above the others'.
+- The levels item: the tile's whole sign-off run predates the complex
+  RTL of 648c36d and has not been repeated.
+- The ECO routes stop with DRT-1231 on pins of flops in the strip that
+  the stage did not touch, one pin a try (once in closing round 1 of the
+  sixth build); each stage allows five tries in sessions of their own.
 - Sign-off's IR drop of the complex: 2.99% VDD and 2.95% VSS at virus
   power against 1.8%, worst at the queue macros at the south strip's two
   ends. Sign-off counts each queue macro at its Liberty's 5.56 mW, where
   the specification takes 3 mW, and the strip draws 140 of the complex's
-  160 mW from one bump row (runs/complex_ir_sixth.rst).
-- The lvs wells item, a 'tool:' row, not tried again since no complex
-  GDS of the sixth build exists yet.
+  160 mW from one bump row. The grid of commit 81e9337 is the fix under
+  way (runs/complex_ir_sixth.rst).
+- The lvs wells item, a 'tool:' row, seen again on the sixth build's
+  GDS with the same 920 n-wells.
 - The single-link deflection limit of the livelock argument (review 3.1).
 - Surviving mutants without a test: tile 17, 20, 98 and 106 of its draw,
   complex 10, 15, 17, 28, 98 and 102 of its own (0d390a1). Five of them
@@ -159,7 +152,8 @@ build until the rebuild is signed off):
 
 The history of the complex's builds, its closing ECO rounds and their
 sign-off runs is kept in runs/complex_route_first.rst to
-runs/complex_route_thirteenth.rst and in runs/runs.csv.
+runs/complex_route_fourteenth.rst and in runs/runs.csv, its IR drop in
+runs/complex_ir_sixth.rst.
 
 ## Tools
 
