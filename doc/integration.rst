@@ -120,10 +120,13 @@ a band of five 2 um straps under the west half of its pads for ``VDD``
 and one under the east half for ``VSS``.
 
 The grid was designed for the chip's bump array at a 45 um pitch,
-centred on the block's outline, with ``VDD`` and ``VSS`` alternating as
-a checkerboard (``VDD`` where the column and row numbers add up to an
-even number). Over this outline that is 14 columns by 4 rows, with the
-south-west bump at (28.179, 24.030) um from the block's origin. The IR-drop
+centred across the block's outline, with its first row as close to the
+south edge as the 16 um pads allow, and with ``VDD`` and ``VSS``
+alternating as a checkerboard (``VDD`` where the column and row numbers
+add up to an even number). Over this outline that is 14 columns by 4
+rows, with the south-west bump at (28.179, 8.500) um from the block's
+origin. The first row stands low because the south strip, with the
+queue macros, draws most of the block's own current. The IR-drop
 budget of section 10 of the specification, 1.8% for the complex at virus
 power and 0.6% for the tile, assumes that each bump feeds the M9 straps
 under its pad. Sign-off takes the feed points from

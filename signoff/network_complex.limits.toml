@@ -9,12 +9,11 @@ cells = 20000                     # twice the 10,000-cell estimate of the top's 
 ir_drop_pct = 1.8                 # complex share of 3% at 1.25x virus power
 
 [power]
-workload                    = "test=virus"
-# Sign-off adds macro_mw to the power that a macro's own Liberty gives.
-# Under the virus workload the queue macro's Liberty gives about 5.6 mW,
-# already more than the 3 mW that the specification takes per SRAM
-# macro, so nothing is added.
-macro_mw.fakeregfile_128x64 = 0.0   # each queue SRAM macro
+workload = "test=virus"
+# Each queue SRAM macro counts with the power of its own Liberty, about
+# 5.6 mW under the virus workload, which already exceeds the 3 mW that
+# the specification takes per macro. Sign-off would add macro_mw to it,
+# so none is given.
 
 [routing]
 top_layer        = "M7"

@@ -27,14 +27,17 @@ set_voltage_domain -power VDD -ground VSS
 # ------------------------------------------------------------------
 # Bumps
 # ------------------------------------------------------------------
-# The 45 um bump array is centred on the outline, VDD where the column and
-# row numbers add up to an even number.
+# The 45 um bump array is centred across the outline, VDD where the column
+# and row numbers add up to an even number. Its first row stands as low as
+# the pads allow, because the south strip draws most of the complex's
+# current: centred, the rows stood at 24 and 69 um, and the strip's east
+# end, past the first row's last VDD bump, was the worst node of VDD.
 set bump_pitch   45.0
 set pad          16.0
 set columns      [expr {int($die_width / $bump_pitch)}]
 set rows         [expr {int($die_height / $bump_pitch)}]
 set bump_x0      [expr {($die_width  - ($columns - 1) * $bump_pitch) / 2}]
-set bump_y0      [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set bump_y0      [expr {$pad / 2 + 0.5}]
 
 # Each bump column has a VDD band under the west half of its pads and a VSS
 # band under the east half, so every pad lands on its own net. The bands
@@ -137,21 +140,21 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ------------------------------------------------------------------
 # Queue macros
 # ------------------------------------------------------------------
-# The macros stand upright, so their M4 rails run east to west. Two M5
-# pairs over each macro pick them up, clear of the pin edge on either side,
-# and M6 straps join them to two M7 pairs of the macro's own, which reach
-# the M8 straps. The core M7 pairs pass beside the upright macros, not over
-# them. A macro draws 3 mW, so the M6 straps stand 8.64 um apart to leave
-# M6 free for the strip's east-west buses, which have no other layer over
-# the macros.
+# The macros stand upright, so their M4 rails run east to west. M5 pairs
+# over each macro pick them up, and M6 straps join them to M7 pairs of the
+# macro's own, which reach the M8 straps. The core M7 pairs pass beside the
+# upright macros, not over them. Sign-off counts each macro at its
+# Liberty's power under the virus workload (5.56 mW), and with two M5
+# pairs, M6 straps 8.64 um apart and two M7 pairs the macros were the
+# complex's worst nodes, 6 mV below the M8 straps above them. The straps
+# now stand twice as dense, M5 also wider, and M7 fills the macro with
+# four pairs. The strip's east-west buses cross the macros on M6, and 548
+# nets of the sixth build also on M7, so both layers keep free tracks
+# between the pairs.
 define_pdn_grid -macro -name queue -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid queue -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.6
-# With one pair, the macros were the worst nodes of the complex's VDD drop
-# (16.7 mV at 1.25 times virus power, against 12.1 mV at the worst other
-# node). The macros stand outside the columns' pin spans, so the tiles'
-# buses do not cross them on M7.
-add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing $m7_gap -pitch 4.32 -offset 1.5 -number_of_straps 2
+add_pdn_stripe -grid queue -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.8
+add_pdn_stripe -grid queue -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing $m7_gap -pitch 2.16 -offset 1.0 -number_of_straps 4
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M6}
 add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch {0.34 0.08}
