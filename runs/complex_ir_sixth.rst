@@ -127,3 +127,10 @@ queue M5 straps of 0.312 um at 2.16 um, queue M6 straps at 4.32 um and
 four queue M7 pairs, which read 1.56% VDD and 1.41% VSS in the
 diagnosis solve. The whole complex is placed and routed again on it,
 and sign-off's ir judges the routed result.
+
+The grid was committed at 81e9337 and built in a scratch folder at 3
+threads through global route, from the sixth build's synthesis and
+floorplan. The floorplan check passes every item. The global route
+stage reads setup -17.8 ps at SS, hold -8.2 ps at FF and a clock spread
+of 107.9 ps, against +0.3 ps, +3.2 ps and 69.8 ps for the sixth build
+at 12 threads. Detailed route and sign-off have not run on it.

@@ -104,3 +104,4 @@ complex_hold_v15,network_complex,eco_hold,36e8fb0,10.4,,3.0,,172,,,hold stage: 8
 complex_close1_v15,network_complex,eco_close,36e8fb0,5.0,,9.4,,200,,,closing round 1: slew 54 drivers sized; setup from -1.8 ps; route try 1 stopped DRT-1231 at a level_held D pin (net _00027_), try 2 left 200 markers (185 shorts; 111 at tile[0] and tile[7], 16 between nets)
 complex_close2_v15,network_complex,eco_close,36e8fb0,4.3,,9.4,,400,,,closing round 2: 351 new and 48 resized cells; 3543 nets routed again; 400 markers (360 shorts: tile[3] 180; 65 between signal nets)
 complex_final_v15,network_complex,final,36e8fb0,2.3,0,2.1,,400,6340.3,48861,Vt stage 1 driver swapped; final stage report: hold 2.1 ps FF and 20.1 ps SS; 12 threads
+complex_grt_v16,network_complex,global_route,81e9337,-17.8,-27.5,-8.2,,,6149.7,46791,denser queue grid and low first bump row; scratch build at 3 threads from the sixth build's synthesis and floorplan; spread 107.9 ps; not routed
