@@ -211,7 +211,7 @@ $(COMPLEX_BUILD)/4_cts.odb: $(COMPLEX_BUILD)/4_cts.inputs.sha
 # global route
 $(COMPLEX_BUILD)/5_1_grt.inputs.sha: $(COMPLEX_BUILD)/4_cts.odb $(COMPLEX_VIEWS)/router_tile_band.txt FORCE
 	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/4_cts.odb $(COMPLEX_DIR)/global_route.tcl $(COMPLEX_DIR)/route_layers.tcl \
-	  $(COMPLEX_VIEWS)/router_tile_band.txt $(COMPLEX_DIR)/abstract.tcl \
+	  $(COMPLEX_VIEWS)/router_tile_band.txt $(COMPLEX_DIR)/abstract.tcl $(COMPLEX_DIR)/band_obstructions.tcl \
 	  $(COMPLEX_DIR)/clock_leaves.tcl $(COMPLEX_DIR)/hold_cells.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC)
 
 $(COMPLEX_BUILD)/5_1_grt.odb: $(COMPLEX_BUILD)/5_1_grt.inputs.sha
@@ -296,7 +296,7 @@ COMPLEX_CORNER_REPORTS = ( for corner in slow fast; do \
 # fill and final views, on the closing ECO's database, then the one-corner
 # timing reports of the final database
 $(COMPLEX_BUILD)/6_final.inputs.sha: $(COMPLEX_BUILD)/5_7_vt.odb FORCE
-	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_7_vt.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
+	@$(COMPLEX_STAMP) $@ $(COMPLEX_BUILD)/5_7_vt.odb $(COMPLEX_DIR)/finish.tcl $(COMPLEX_DIR)/band_obstructions.tcl $(COMPLEX_REPORT) $(COMPLEX_SDC) \
 	  $(COMPLEX_DIR)/corner_report.tcl $(COMPLEX_DIR)/network_complex.func.sdc
 
 $(COMPLEX_BUILD)/6_final.odb: $(COMPLEX_BUILD)/6_final.inputs.sha

@@ -16,6 +16,12 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 # Fillers only: decap cells placed after routing can break spacing to
 # the routed wires.
+# The global route stage's M5 obstructions over the tiles' east and west
+# bands guided every route; the final database holds no obstruction of
+# its own.
+source $::env(COMPLEX_DIR)/band_obstructions.tcl
+puts "band obstructions: [remove_band_obstructions [ord::get_db_block] M5] taken off M5"
+
 filler_placement {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R

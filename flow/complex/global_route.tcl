@@ -10,6 +10,10 @@ read_db $::env(COMPLEX_BUILD)/4_cts.odb
 # The routed tile's own metal in its abstract's edge band (abstract.tcl)
 source $::env(COMPLEX_DIR)/abstract.tcl
 add_band_shapes [[ord::get_db] findMaster router_tile] $::env(COMPLEX_VIEWS)/router_tile_band.txt
+
+# M5 kept out of the tiles' east and west bands (band_obstructions.tcl)
+source $::env(COMPLEX_DIR)/band_obstructions.tcl
+puts "band obstructions: [llength [add_band_obstructions [ord::get_db_block] M5]] on M5"
 set ::clock_tree_built 1
 read_sdc $::env(COMPLEX_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
