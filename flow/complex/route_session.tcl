@@ -10,7 +10,8 @@
 # The ECO stage writes its guided database and calls route_session::run;
 # the session reads it, routes, and writes the stage's database. A stop
 # lists the pin's net in the access file and ends with status 3, and the
-# next try starts with that net's wire removed.
+# next try starts with that net's wire removed. The list starts empty at
+# each run of a stage.
 
 # ------------------------------------------------------------------
 # Caller side
@@ -31,8 +32,13 @@ if {![info exists ::env(ROUTE_SESSION)]} {
     puts $file [join $nets \n]
     close $file
 
+    # net names are given anew by each build, so a list left by an earlier
+    # run of the stage names other nets: on the seventh build the hold
+    # stage took the wires off three nets that the sixth build's stops had
+    # named
+    file delete $access
     for {set try 1} {$try <= 5} {incr try} {
-      # nets named by earlier stops, in this run or an earlier one
+      # nets named by this run's earlier stops
       if {[file exists $access]} {
         set file [open $access]
         foreach name [split [string trim [read $file]] \n] {
