@@ -15,8 +15,10 @@
 # stage takes them off. The band's width is read from the header of the
 # band file that abstract.tcl writes.
 
-# add_band_obstructions BLOCK LAYER   returns the obstructions made
-proc add_band_obstructions {block layer_name} {
+# band_boxes BLOCK   the boxes (database units) of every router tile's
+# east and west bands, short of its north and south bands; the band width
+# is read from the header of the band file
+proc band_boxes {block} {
   set file $::env(COMPLEX_VIEWS)/router_tile_band.txt
   set in [open $file r]
   gets $in header
@@ -24,58 +26,39 @@ proc add_band_obstructions {block layer_name} {
   if {![regexp {within (\S+) um of its edges} $header -> band]} {
     error "band obstructions: no band width in the header of $file"
   }
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  if {$layer eq "NULL"} { error "band obstructions: no layer $layer_name" }
   set width [expr {round($band * [$block getDbUnitsPerMicron])}]
-  set made {}
+  set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "router_tile"} continue
     set box [$inst getBBox]
-    set y0 [expr {[$box yMin] + $width}]
-    set y1 [expr {[$box yMax] - $width}]
     foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
-      lappend made [odb::dbObstruction_create $block $layer $x0 $y0 [expr {$x0 + $width}] $y1]
+      lappend boxes [list $x0 [expr {[$box yMin] + $width}] [expr {$x0 + $width}] [expr {[$box yMax] - $width}]]
     }
   }
-  if {[llength $made] != 16} { error "band obstructions: [llength $made] made, 16 expected" }
-  return $made
+  if {[llength $boxes] != 16} { error "band obstructions: [llength $boxes] bands found, 16 expected" }
+  return $boxes
 }
 
-# band_obstruction_boxes BLOCK LAYER   the boxes that add_band_obstructions
-# makes, as lists of four database units
-proc band_obstruction_boxes {block layer_name} {
-  set boxes {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne $layer_name} continue
-    lappend boxes [list $obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# add_band_obstructions BLOCK LAYER   returns the obstructions made
+proc add_band_obstructions {block layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} { error "band obstructions: no layer $layer_name" }
+  set made {}
+  foreach box [band_boxes $block] {
+    lappend made [odb::dbObstruction_create $block $layer {*}$box]
   }
-  return $boxes
+  return $made
 }
 
 # remove_band_obstructions BLOCK LAYER   takes off each obstruction on
 # LAYER that lies on a tile's east or west band, and fails unless 16 go
 proc remove_band_obstructions {block layer_name} {
-  set file $::env(COMPLEX_VIEWS)/router_tile_band.txt
-  set in [open $file r]
-  gets $in header
-  close $in
-  if {![regexp {within (\S+) um of its edges} $header -> band]} {
-    error "band obstructions: no band width in the header of $file"
-  }
-  set width [expr {round($band * [$block getDbUnitsPerMicron])}]
-  set wanted {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "router_tile"} continue
-    set box [$inst getBBox]
-    foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
-      lappend wanted [list $x0 [expr {[$box yMin] + $width}] [expr {$x0 + $width}] [expr {[$box yMax] - $width}]]
-    }
-  }
+  set wanted [band_boxes $block]
   set removed 0
-  foreach entry [band_obstruction_boxes $block $layer_name] {
-    set obstruction [lindex $entry 0]
-    if {[lrange $entry 1 end] in $wanted} {
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $layer_name} continue
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $wanted} {
       odb::dbObstruction_destroy $obstruction
       incr removed
     }
