@@ -110,3 +110,8 @@ complex_route_v17,network_complex,detail_route,11976e2,,,,,95,,,16 rounds in 1 h
 complex_cts_v18,network_complex,cts,5c2b797,3.1,0.0,6.5,,,6172.4,46668,4 um abstract band; clock buffers padded 12 sites; 3 gates moved; spread 59.0 ps; 12 threads
 complex_grt_v18,network_complex,global_route,5c2b797,-3.3,-6.7,-1.1,,,6225.8,47311,spread 75.7 ps
 complex_route_v18,network_complex,detail_route,5c2b797,,,,,39,,,16 rounds in 1 h 46 min; 38 of 39 markers in tile[4]'s east band, 34 at its north-east corner (26 shorts between top nets, 15 on M5 and 9 on M7); outer tiles' other sides clean
+complex_hold_v18,network_complex,eco_hold,5c2b797,10.1,,3.0,,32,,,hold stage: 997 delay cells for 509 endpoints; 2519 more nets routed again; route 1 h 15 min; 27 of 32 markers at tile[4]'s north-east corner; hold 18.8 ps at SS
+complex_close1_v18,network_complex,eco_close,5c2b797,8.8,,,,9,,,closing round 1: 25 drivers sized for slew; 33 delay cells; 157 nets routed again with the hold stage's marker nets; route 1 h 4 min
+complex_close2_v18,network_complex,eco_close,5c2b797,9.3,,,,4,,,closing round 2: 405 delay cells for 312 endpoints (plan read -24.2 ps at FF); 7 buffers stepped 3 um from tile[4]'s edge; 2209 nets routed again; route 47 min; 4 markers on M6 at tile[4]'s east band
+complex_final_v18,network_complex,final,5c2b797,9.3,0,2.3,,4,6311.5,48771,one-corner reports (hold 5.0 ps at SS; no slew or capacitance miss); whole sign-off: SIGNOFF FAIL with 24 passed; slack and ir pass (VDD 1.66% VSS 1.79%); routing drc lvs open
+complex_grt_v19,network_complex,global_route,d26c3fa,0.3,0,-0.7,,,6228.4,47337,scratch global route at 3 threads on the seventh build's clock tree database with M5 obstructed over the tiles' east and west bands; M5 guides there 4485 um against 14147 um; not routed

@@ -47,44 +47,40 @@ check, which failed on the sixth build because the tile's whole run
 predated the complex RTL of 648c36d, now passes (`signoff run --only
 levels`).
 
-**Network complex: rebuilt to GDS, not signed off.** Its sixth build,
-from an empty build folder by `make complex-final COMPLEX_THREADS=12`
-(flow of 36e8fb0, RTL of 648c36d, on the signed-off tile's views),
-reached the final database and GDS (runs/complex_route_thirteenth.rst
-and runs/complex_route_fourteenth.rst). Its final stage report reads
-setup +2.3 ps at SS and hold +2.1 ps at FF, with 48,861 cells. Its
-closing rounds raised the router's markers from 172 to 400, 335 of them
-against the tiles' obstructions at their link pins.
-Its whole sign-off run, `signoff run signoff/network_complex.toml
---record -j 12` on the final database and GDS, gives **SIGNOFF FAIL**:
-22 checks pass, slack among them (setup +2.3 ps, hold +0.2 ps, every
-mode and corner), and drc, clocks, electrical and levels (since passed,
-see above) fail, while
-routing, ir and lvs stay open. Each miss is now a row of signoff/pending
-(runs/complex_route_fourteenth.rst). `make complex-handoff` built the
-hand-off views from this final database.
-
-From commit 81e9337 the complex's grid is denser over the queue
-macros and the bump array's first row stands at the south edge, for the
-IR drop of section 4 of runs/complex_ir_sixth.rst. From commit 888cccb
+**Network complex: rebuilt to GDS, not signed off.** From commit 888cccb
 the tile's abstract obstructs M4 to M6 only inside a band along its
 edges, with the routed tile's own metal in the band added at global
-route, the tile's slow and typical views take an 80 ps edge at their data
-inputs for setup, and clock gates stand at their registers
-(runs/complex_route_fifteenth.rst). The seventh build on this flow was
-routed first with a 2 um band (flow of 11976e2): 95 router markers, 89 of
-them at the band's inner edge on the die-facing sides of the outer tiles,
-and sign-off's IR drop on that routed database is VDD 1.70% and VSS
-1.95% against 1.8%, the worst VSS node in a cluster of clock buffers.
-With a 4 um band (a1bf31e) and the clock buffers padded by 12 sites
-(5c2b797), the second route of the seventh build, from synthesis at 12
-threads, reads setup -3.3 ps and hold -1.1 ps at global route and leaves
-39 markers, 38 of them at tile[4]'s north-east corner. Sign-off's ir on
-that routed database passes: VDD 1.66% and VSS 1.79% against 1.8%. Its hold stage and
-later stages had not ended when this README was written, so every other
-complex figure below is the sixth build's, whose flow is that of 36e8fb0.
+route; the tile's slow and typical views take an 80 ps edge at their data
+inputs for setup; clock gates stand at their registers; from 81e9337
+the grid is denser over the queue macros and the bump array's first row
+stands at the south edge; and from 5c2b797 the clock buffers are padded
+by 12 sites (runs/complex_route_fifteenth.rst). The seventh build on
+this flow (commit 5c2b797; later commits up to 9d11708 changed
+documents only), from synthesis by `make complex-final
+COMPLEX_THREADS=12` with the 4 um band, reached the final database and
+GDS (runs/complex_route_fifteenth.rst and
+runs/complex_route_sixteenth.rst). Its router markers went 39 after the
+detailed route, then 32, 9 and 4 through the hold stage and the two
+closing rounds (the sixth build's went 73 to 400), and its ECO stages
+took 3 h 30 min (the sixth build's 6 h 35 min). Its final one-corner
+reports read setup +9.3 ps at SS, hold +2.3 ps at FF and no slew or
+capacitance miss, with 48,771 cells.
 
-![Routed network complex, sixth build (36e8fb0)](runs/complex_routed.png)
+Its whole sign-off run, `signoff run signoff/network_complex.toml
+--record -j 12` on the final database and GDS, gives **SIGNOFF FAIL**:
+24 checks pass, among them slack (setup +9.3 ps, hold +2.3 ps, every
+mode and corner), ir (VDD 1.66%, VSS 1.79% against 1.8%), power, levels
+and grid. Clocks and electrical fail only because their pending rows,
+the sixth build's clock slew and data slew misses, have nothing left to
+fail, and those rows are now gone. Routing, drc and lvs stay open: the
+router's last 4 markers at tile[4]'s east band, 15 shorts of the top's
+VSS with the band's obstruction shapes, four drc rules in the tiles'
+bands that face the spine, and one lvs short that joins VDD, VSS and two
+signal nets at a delay cell beside tile[7]. Each miss is a row of
+signoff/pending (runs/complex_route_sixteenth.rst). `make
+complex-handoff` built the hand-off views from this final database.
+
+![Routed network complex, seventh build (5c2b797)](runs/complex_routed.png)
 
 The targets of the specification against what was measured are listed
 below.
@@ -98,15 +94,15 @@ below.
 | Hop latency | at most 5 cycles pin to pin | exactly 5 | run `test=routes` |
 | Tile setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | met | met: worst setup +5.4 ps, worst hold +4.1 ps | `router_tile` (e947466) |
 | Tile clock skew | 80 ps | 36.8 ps at SS (final stage report); sign-off's port skew 18.8 ps at SS against 50 ps | build/tile/reports/stages.txt, `router_tile` (e947466) |
-| Complex skew and timing | 100 ps, met | sixth build (36e8fb0): sign-off setup +2.3 ps, hold +0.2 ps; `check-skew` fails (core_clk 102.1 ps at SS, ring_clk 82.0 ps); flat timing fails (setup -43.5 ps on the long link from tile[3] to tile[0], hold -12.7 ps at FF from input ports into the tiles) | runs/complex_route_fourteenth.rst |
-| SLVT share | at most 28% of cells | sixth build: tile 13.3%, top 3.5%, whole complex 11.8% | `check-slvt` |
+| Complex skew and timing | 100 ps, met | seventh build (5c2b797): sign-off setup +9.3 ps, hold +2.3 ps; `check-skew` fails (core_clk 106.6 ps at SS, tile[4]'s insertion about 40 ps above the other tiles'; ring_clk 82.4 ps); flat timing fails (setup -15.7 ps at SS from tile to tile, hold -5.9 ps at FF from input ports into the tiles); the sixth build read 102.1 ps, -43.5 ps and -12.7 ps | runs/complex_route_sixteenth.rst |
+| SLVT share | at most 28% of cells | seventh build: tile 13.3%, top 5.1%, whole complex 12.1% | `check-slvt` |
 | Tile cells | estimate 24,000, ceiling 48,000 | 30,409 at synthesis, 34,199 routed | `router_tile` (e947466) |
 | Top's own cells | estimate 10,000, ceiling 20,000 | 21,361 at synthesis (commit 609f48c, with the 17 reset chains kept), within 1.1 times the ceiling | `network_complex` size check |
 | Virus power above sustained power | yes, at each level | tile 23.45 against 19.13 mW; complex 284.2 against 226.7 mW (estimate: placed complex of e296bb4, placement parasitics, ideal clocks, typical-only SRAM view) | `check-power`, runs/complex_route_fourth.rst |
 | Static IR drop of the tile at virus power | 0.6% (its share) | 0.487% VDD, 0.482% VSS | `router_tile` ir (e947466) |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass, with each queue macro at the specification's 3 mW. Sign-off's ir counts each queue macro at its own Liberty's power under the virus workload, 5.56 mW; on the sixth build's final database it reads VDD 2.99% and VSS 2.95% against 1.8%; on the seventh build's first routed database (grid of 81e9337, flow of 11976e2, before its ECO stages) VDD 1.70% and VSS 1.95%; on its second (flow of 5c2b797, clock buffers padded) VDD 1.66% and VSS 1.79%, pass | `check-ir`, runs/complex_ir_sixth.rst, runs/complex_route_fourteenth.rst, runs/complex_route_fifteenth.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels added; complex share 1.8% at virus power | own check on the routed fourth build: 2.779% VDD and 2.841% VSS in all, pass, with each queue macro at the specification's 3 mW. Sign-off's ir counts each queue macro at its own Liberty's power under the virus workload, 5.56 mW; on the sixth build's final database it reads VDD 2.99% and VSS 2.95% against 1.8%; on the seventh build's first routed database (grid of 81e9337, flow of 11976e2, before its ECO stages) VDD 1.70% and VSS 1.95%; on its second (flow of 5c2b797, clock buffers padded) VDD 1.66% and VSS 1.79%, pass, and the same on its final database in the whole run | `check-ir`, runs/complex_ir_sixth.rst, runs/complex_route_fourteenth.rst, runs/complex_route_fifteenth.rst, runs/complex_route_sixteenth.rst |
 | Tile routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | `router_tile` (e947466) |
-| Complex routing | no overflow, clean | sixth build (36e8fb0): 400 router markers, 335 of them against the tiles' obstructions at link pins; sign-off's routing passes 4 of 22 items, drc fails 2 rules (9 markers at tile[3]'s west edge), lvs finds 11 shorts. Seventh build, first route with a 2 um band (11976e2): 95 markers after the detailed route, none in the channels between tiles; second route with a 4 um band (5c2b797): 39 markers, 38 at tile[4]'s north-east corner | runs/complex_route_fourteenth.rst, runs/complex_route_fifteenth.rst |
+| Complex routing | no overflow, clean | sixth build (36e8fb0): 400 router markers, 335 of them against the tiles' obstructions at link pins; sign-off's routing passes 4 of 22 items, drc fails 2 rules (9 markers at tile[3]'s west edge), lvs finds 11 shorts. Seventh build, first route with a 2 um band (11976e2): 95 markers after the detailed route, none in the channels between tiles; second route with a 4 um band (5c2b797): 39 markers, 38 at tile[4]'s north-east corner; its final database 4 markers, all at tile[4]'s east band, sign-off's routing passes 4 of 7 items (15 shorts of VSS with the band's obstruction shapes), drc fails 4 rules in the tiles' bands, lvs finds 1 short (VDD, VSS and two signal nets) | runs/complex_route_fourteenth.rst, runs/complex_route_fifteenth.rst, runs/complex_route_sixteenth.rst |
 | Channels between tiles | at most 12 um | 11.928 and 11.976 um, spine 11.868 um between the rows; complex floorplan check at 721ebcf: widest 11.976 um | `check-utilization`, `complex-check` |
 
 Closed: specification, interface, review table and integration notes;
@@ -121,52 +117,48 @@ IR checks, each seen to fail on bad inputs; CI with coverage and mutants
 empty HOME, above the 20-minute aim, while the complex's clock tree and
 detailed route ran beside it). The four-state reset check passes on the
 tile's final netlist of e947466 (`make check-reset-tile`, 25 s). On the
-sixth build's final netlist and database the complex's scan shift check
-passes (77 chains, 47,062 scan flops, 0 wrong shifts, 272 s), its
+seventh build's final netlist and database the complex's scan shift check
+passes (77 chains, 47,062 scan flops, 0 wrong shifts, 297 s), its
 four-state reset check passes (66 control outputs, 0 unknown samples, 208
-s) and the SLVT share is 11.8% (`make check-scan-complex`,
-`check-reset-complex`, `check-slvt`, each pointed at a copy of the sixth
-build's files); its power and IR checks were not run.
+s) and the SLVT share is 12.1% (`make check-scan-complex`,
+`check-reset-complex`, `check-slvt`); its power and IR checks were not
+run.
 
 Open (each sign-off item among them is a row of signoff/pending with its
-figure, from the sixth build unless another build is named; the IR item
-has no row, since its last run passed):
+figure, from the seventh build's final database and its whole sign-off
+run; the IR item has no row, since it passes):
 
-- Routing, drc and the lvs shorts: the router's 400 markers, nearly all
-  against the tiles' obstructions at their link pins, where the west
-  channel's M5 tracks are all taken by the links. The router drops via
-  stacks onto M4 pins inside the tile's abstract, which obstructs all of
-  M1 to M6, and closing round 2, which routed 3,543 nets again, doubled
-  the markers. Sign-off's drc finds 9 markers and lvs 11 shorts, one of
-  them between VDD and VSS. The abstract with an edge band (888cccb)
-  cleared the channels between tiles at the seventh build's first
-  detailed route, which left 95 markers at the band's inner edge along
-  the outer tiles' die-facing sides; with a 4 um band the detailed route
-  left 39, 38 of them where tile[4]'s y_near link words meet the top's
-  buffers in the north margin at the tile's north-east corner. The ECO
-  stages, which raised the sixth build's markers from 73 to 400, have not
-  yet run on this route.
-- Clock slew at two gated-clock pins of the top's queue counters (79.5
-  ps at TT against 60 ps), each fed by an ICGx1 29 um away, and one
-  data slew (354 ps against 320 ps) that the Vt stage could not mend.
-- Flat timing (`check-flat-timing`) and skew (`check-skew`, 102.1 ps):
-  the long link from tile[3] to tile[0], hold from input ports into the
-  tiles, and tile[4]'s clock insertion above the others'.
+- Routing, drc and the lvs short. The router left 4 markers, all on M6
+  at the inner edge of tile[4]'s east band, where the obstruction of the
+  tile's interior starts. Sign-off's routing check also finds 15 shorts
+  of the top's VSS with the tile's own metal that the band lists as
+  obstruction, in the bands that face the spine: the band writer takes
+  as pin metal only a shape that touches a signal pin's shape. Its drc
+  finds 'M5 may not bend', 'M6 may not bend', M6 spacing and V4 spacing
+  markers in the same bands (85 in a fifth of the die's windows), and
+  lvs one short that joins VDD, VSS, hold_close_320_net and
+  inject_flit[154] at a delay cell of closing round 2 in the spine beside
+  tile[7], where the router saw nothing; its shapes were not read.
+- From commit d26c3fa, after the seventh build, the global route
+  obstructs M5 over the tiles' east and west bands, where the pins are on
+  M4, and the finish stage takes the obstructions off. On the seventh
+  build's clock tree database it moved the M5 guides in those bands from
+  14,147 um to 4,485 um, with setup +0.3 ps and hold -0.7 ps at FF at
+  global route (-3.3 ps and -1.1 ps before); it has not been routed, so
+  the next `make complex-final` starts again at the global route.
+- Flat timing (`check-flat-timing`: setup -15.7 ps at SS from tile to
+  tile, hold -5.9 ps at FF from input ports into the tiles) and skew
+  (`check-skew`, core_clk 106.6 ps at SS): tile[4]'s clock insertion
+  stands about 40 ps above the other tiles'.
 - The ECO routes stop with DRT-1231 on pins of flops in the strip that
   the stage did not touch, one pin a try (once in closing round 1 of the
   sixth build); each stage allows five tries in sessions of their own.
-- Sign-off's IR drop of the complex on a final database: the sixth
-  build's read 2.99% VDD and 2.95% VSS at virus power against 1.8%. With
-  the grid of 81e9337 and the padded clock buffers of 5c2b797, the
-  seventh build's routed database passes at VDD 1.66% and VSS 1.79%
-  (runs/complex_route_fifteenth.rst), so the ir row has left
-  signoff/pending; its final database has not been judged, and a whole
-  run on the sixth build's final database, which is still the one in
-  the build folder, fails ir. Sign-off counts each queue macro at its
-  Liberty's 5.56 mW, where the specification takes 3 mW.
-- The lvs wells item, a 'tool:' row, seen again on the sixth build's
-  GDS with the same 920 n-wells, in the whole run and once more alone
-  (`signoff run --only lvs`, signoff 1.6d).
+  The seventh build's ECO routes did not stop.
+- Sign-off counts each queue macro at its Liberty's 5.56 mW, where the
+  specification takes 3 mW; ir passes even so, VSS at 1.79% against
+  1.8%.
+- The lvs wells item, a 'tool:' row, seen again on the seventh build's
+  final GDS with the same 920 n-wells (signoff 1.6d).
 - The single-link deflection limit of the livelock argument (review 3.1).
 - Surviving mutants without a test: tile 17, 20, 98 and 106 of its draw,
   complex 10, 15, 17, 28, 98 and 102 of its own (0d390a1). Five of them
@@ -187,7 +179,7 @@ has no row, since its last run passed):
 
 The history of the complex's builds, its closing ECO rounds and their
 sign-off runs is kept in runs/complex_route_first.rst to
-runs/complex_route_fifteenth.rst and in runs/runs.csv, its IR drop in
+runs/complex_route_sixteenth.rst and in runs/runs.csv, its IR drop in
 runs/complex_ir_sixth.rst.
 
 ## Tools
