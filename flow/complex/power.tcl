@@ -160,7 +160,35 @@ add_pdn_connect -grid queue -layers {M5 M6}
 add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid queue -layers {M7 M8}
 
+# The tile's abstract leaves M4 to M6 free in a band along its edges,
+# less the tile's own metal there, which the global route stage adds to
+# the master (abstract.tcl). pdngen cuts the core's straps only round a
+# tile's obstructions, so it ran M5 and M6 straps through the bands over
+# the tile's own metal: on the seventh build a VDD strap on M5 at x 628.0
+# um crossed the east bands of tile[3] and tile[4] from the south edge to
+# the north, and sign-off's lvs found VDD shorted to VSS. The grid is
+# therefore built with M4 to M6 obstructed over every whole tile, and the
+# obstructions are taken off after it.
+set tile_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "router_tile"} continue
+  set box [$inst getBBox]
+  foreach layer_name {M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend tile_obstructions [odb::dbObstruction_create $block $layer \
+                                 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $tile_obstructions] != 24} {
+  error "power: [llength $tile_obstructions] tile obstructions made, 24 expected"
+}
+
 pdngen
+
+foreach obstruction $tile_obstructions { odb::dbObstruction_destroy $obstruction }
+if {[llength [$block getObstructions]]} {
+  error "power: [llength [$block getObstructions]] obstructions left after the grid"
+}
 
 # VDD strap centres over every tile in the tile's own frame
 foreach entry $m7_feeds {
