@@ -176,19 +176,19 @@ signoff/pending. The open items:
          fail shorts: 1 shorts: VDD to VSS to hold_close_320_net to inject_flit[154]
 
 The routing markers are the router's last four. The 15 shorts join the
-top's VSS grid to shapes of the tile's own metal that the abstract's
-band lists as obstructions: the band writer (abstract.tcl) takes a shape
-as pin metal only where it touches a signal pin's shape, so the tile's
-own VSS metal in the band is an obstruction to the top, and the top's
-straps over the bands that face the spine overlap it. The named places
-lie in those bands (y 96.5 um is inside the south row's north bands, y
-113.8 um inside the north row's south bands); the other ten were not
-read. The drc markers lie in the same bands and in the south row's
+top's VSS to shapes of the tile's own metal that the abstract's band
+lists as obstructions. The named places lie in the bands that face the
+spine (y 96.5 um is inside the south row's north bands, y 113.8 um inside
+the north row's south bands); the other ten were not read. Section 6
+gives their cause: the top's grid runs M5 and M6 straps through the
+bands.
+The drc markers lie in the same bands and in the south row's
 south bands (y 36.3 um); the 'may not bend' rules are the deck's own and
-the router has none of them. The lvs short is at hold_close_320, an
-HB1xp67 of closing round 2 placed MX on an MX row at x 157.734 um, y
-107.19 um, in the spine 0.37 um east of tile[7]'s east edge; the router
-reported nothing there, and the short's shapes were not read.
+the router has none of them. The lvs short names VDD, VSS and two
+signal nets; hold_close_320_net is driven by hold_close_320, an HB1xp67
+of closing round 2 placed MX on an MX row at x 157.734 um, y 107.19 um,
+in the spine. The short's shapes were not read; the straps of section 6
+can join VDD and VSS through the tiles' own metal.
 
 The wells item, a 'tool:' row, was run again as the closing text of
 signoff 1.6d asks of such rows: it counts the same 920 n-wells, the
@@ -263,3 +263,35 @@ pins, none without one): the obstruction is not seen by pin access, so
 the router may still take a via access point under it and must then
 move. This change has not been routed; it takes effect at the next
 ``make complex-final``, from the global route on.
+
+6. Power straps in the tiles' bands
+===================================
+
+The final database's special wires, counted where they overlap a tile
+(a scratch query of 6_final.odb):
+
+.. code-block:: text
+
+   VDD M5: 280 boxes over tiles; [tile[3].router 628032 247 628152 182813] ...
+   VDD M6: 180 boxes over tiles; [tile[4].router 628032 170220 641358 170508] ...
+   VSS M5: 272 boxes over tiles; [tile[3].router 627840 517 627960 182543] ...
+   VSS M6: 163 boxes over tiles; [tile[4].router 627840 169836 641358 170124] ...
+
+pdngen cuts the core's straps round a macro's obstructions and their
+halo (0.945 um). With the band abstract the tile obstructs M4 to M6 only
+inside its band at the power stage, so the core's M5 and M6 straps run
+through the bands: a VDD strap on M5 at x 628.03 to 628.15 um crosses
+the east bands of tile[3] and tile[4] (x 625.35 to 629.35 um) from the
+south edge to the north, over the tile's own M5 wires there. In the
+merged GDS such straps touch the tile's metal, which explains both the
+routing check's VSS shorts with the band's obstruction shapes and an lvs
+short between VDD and VSS; the single short was not traced to its
+shapes.
+
+From commit 5eed58d the power stage obstructs M4 to M6 over every
+whole tile while pdngen runs and takes the obstructions off after it.
+On the seventh build's floorplan database the grid then has no M5 or M6
+box over a tile (M7, M8 and M9 as before), and check_power_grid passes
+for VDD and VSS, as it does on the seventh build's own grid. The change
+takes effect from the power stage on, so the next build starts again
+there.

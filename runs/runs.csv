@@ -115,3 +115,4 @@ complex_close1_v18,network_complex,eco_close,5c2b797,8.8,,,,9,,,closing round 1:
 complex_close2_v18,network_complex,eco_close,5c2b797,9.3,,,,4,,,closing round 2: 405 delay cells for 312 endpoints (plan read -24.2 ps at FF); 7 buffers stepped 3 um from tile[4]'s edge; 2209 nets routed again; route 47 min; 4 markers on M6 at tile[4]'s east band
 complex_final_v18,network_complex,final,5c2b797,9.3,0,2.3,,4,6311.5,48771,one-corner reports (hold 5.0 ps at SS; no slew or capacitance miss); whole sign-off: SIGNOFF FAIL with 24 passed; slack and ir pass (VDD 1.66% VSS 1.79%); routing drc lvs open
 complex_grt_v19,network_complex,global_route,d26c3fa,0.3,0,-0.7,,,6228.4,47337,scratch global route at 3 threads on the seventh build's clock tree database with M5 obstructed over the tiles' east and west bands; M5 guides there 4485 um against 14147 um; not routed
+complex_power_v19,network_complex,power,5eed58d,,,,,,,,power stage on the seventh build's floorplan database with M4 to M6 obstructed over every whole tile while pdngen runs: no M5 or M6 strap box over a tile (the seventh build's grid had 280 VDD and 272 VSS M5 boxes over tiles); check_power_grid passes for VDD and VSS; not placed

@@ -132,20 +132,22 @@ run; the IR item has no row, since it passes):
   at the inner edge of tile[4]'s east band, where the obstruction of the
   tile's interior starts. Sign-off's routing check also finds 15 shorts
   of the top's VSS with the tile's own metal that the band lists as
-  obstruction, in the bands that face the spine: the band writer takes
-  as pin metal only a shape that touches a signal pin's shape. Its drc
-  finds 'M5 may not bend', 'M6 may not bend', M6 spacing and V4 spacing
-  markers in the same bands (85 in a fifth of the die's windows), and
-  lvs one short that joins VDD, VSS, hold_close_320_net and
-  inject_flit[154] at a delay cell of closing round 2 in the spine beside
-  tile[7], where the router saw nothing; its shapes were not read.
+  obstruction, in the bands that face the spine, its drc 'M5 may not
+  bend', 'M6 may not bend', M6 spacing and V4 spacing markers in the
+  same bands (85 in a fifth of the die's windows), and lvs one short
+  that joins VDD, VSS, hold_close_320_net and inject_flit[154], whose
+  shapes were not read. The top's grid ran M5 and M6 straps through the
+  tiles' bands, over the tiles' own metal, since pdngen cuts straps only
+  round a macro's obstructions (runs/complex_route_sixteenth.rst,
+  section 6); from commit 5eed58d the power stage obstructs M4 to M6
+  over every whole tile while the grid is built, so the next build
+  starts again at the power stage.
 - From commit d26c3fa, after the seventh build, the global route
   obstructs M5 over the tiles' east and west bands, where the pins are on
   M4, and the finish stage takes the obstructions off. On the seventh
   build's clock tree database it moved the M5 guides in those bands from
   14,147 um to 4,485 um, with setup +0.3 ps and hold -0.7 ps at FF at
-  global route (-3.3 ps and -1.1 ps before); it has not been routed, so
-  the next `make complex-final` starts again at the global route.
+  global route (-3.3 ps and -1.1 ps before); it has not been routed.
 - Flat timing (`check-flat-timing`: setup -15.7 ps at SS from tile to
   tile, hold -5.9 ps at FF from input ports into the tiles) and skew
   (`check-skew`, core_clk 106.6 ps at SS): tile[4]'s clock insertion
