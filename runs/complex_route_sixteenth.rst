@@ -157,7 +157,13 @@ electrical fail only on their pending rows:
 
 The sixth build's clock slew at the queue counters' gates (79.5 ps) and
 data slew on net17330 (354 ps) are gone, and both rows have left
-signoff/pending. The open items:
+signoff/pending. Run again without them on the same database:
+
+.. code-block:: text
+
+   signoff run signoff/network_complex.toml --only clocks,electrical -j 3 --out build/signoff/ce_s17
+   PASS  electrical   13 of 13 items passed, 276 s
+   PASS  clocks       16 of 16 items passed, 2946 s The open items:
 
 .. code-block:: text
 
@@ -295,3 +301,24 @@ box over a tile (M7, M8 and M9 as before), and check_power_grid passes
 for VDD and VSS, as it does on the seventh build's own grid. The change
 takes effect from the power stage on, so the next build starts again
 there.
+
+7. Eighth build, started
+========================
+
+``make complex-final COMPLEX_THREADS=12`` on the flow of 5eed58d (the
+power stage's tile obstructions and the global route's band obstructions)
+started again at the power stage, on the seventh build's synthesis and
+floorplan:
+
+==================  ===========  ==========  ===========  ======
+Stage               Setup (ps)   Hold FF     Spread SS    Cells
+==================  ===========  ==========  ===========  ======
+Clock tree          +3.1         +6.5        59.0         46,668
+Global route        +0.3         -0.6        76.6         47,307
+==================  ===========  ==========  ===========  ======
+
+The clock tree stage gave the seventh build's figures exactly, and the
+global route those of the scratch route in section 5 within 0.1 ps; the
+router's M5 resources read 2,127,449 with no overflow on any layer. Its
+detailed route had started when this record was written and was not
+finished.

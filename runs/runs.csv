@@ -116,3 +116,4 @@ complex_close2_v18,network_complex,eco_close,5c2b797,9.3,,,,4,,,closing round 2:
 complex_final_v18,network_complex,final,5c2b797,9.3,0,2.3,,4,6311.5,48771,one-corner reports (hold 5.0 ps at SS; no slew or capacitance miss); whole sign-off: SIGNOFF FAIL with 24 passed; slack and ir pass (VDD 1.66% VSS 1.79%); routing drc lvs open
 complex_grt_v19,network_complex,global_route,d26c3fa,0.3,0,-0.7,,,6228.4,47337,scratch global route at 3 threads on the seventh build's clock tree database with M5 obstructed over the tiles' east and west bands; M5 guides there 4485 um against 14147 um; not routed
 complex_power_v19,network_complex,power,5eed58d,,,,,,,,power stage on the seventh build's floorplan database with M4 to M6 obstructed over every whole tile while pdngen runs: no M5 or M6 strap box over a tile (the seventh build's grid had 280 VDD and 272 VSS M5 boxes over tiles); check_power_grid passes for VDD and VSS; not placed
+complex_grt_v20,network_complex,global_route,5eed58d,0.3,0,-0.6,,,6226.4,47307,eighth build from the power stage (tiles obstructed on M4 to M6 for pdngen; M5 obstructed over the east and west bands); clock tree +3.1 ps +6.5 ps spread 59.0 ps as the seventh; spread 76.6 ps; 12 threads; detailed route not finished

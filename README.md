@@ -72,12 +72,15 @@ Its whole sign-off run, `signoff run signoff/network_complex.toml
 mode and corner), ir (VDD 1.66%, VSS 1.79% against 1.8%), power, levels
 and grid. Clocks and electrical fail only because their pending rows,
 the sixth build's clock slew and data slew misses, have nothing left to
-fail, and those rows are now gone. Routing, drc and lvs stay open: the
+fail, and those rows are now gone; run alone without them (`signoff
+run --only clocks,electrical`), both pass, 16 of 16 and 13 of 13. Routing, drc and lvs stay open: the
 router's last 4 markers at tile[4]'s east band, 15 shorts of the top's
 VSS with the band's obstruction shapes, four drc rules in the tiles'
 bands that face the spine, and one lvs short that joins VDD, VSS and two
-signal nets at a delay cell beside tile[7]. Each miss is a row of
-signoff/pending (runs/complex_route_sixteenth.rst). `make
+signal nets. The top's grid ran M5 and M6 straps through the tiles'
+bands, over the tiles' own metal; from commit 5eed58d the power stage
+keeps them out, and the next build starts again there. Each miss is a
+row of signoff/pending (runs/complex_route_sixteenth.rst). `make
 complex-handoff` built the hand-off views from this final database.
 
 ![Routed network complex, seventh build (5c2b797)](runs/complex_routed.png)
@@ -113,9 +116,9 @@ RTL to GDS by make, signed off; the complex's floorplan, placement and
 power grid; the project's own scan
 shift, four-state reset, flat timing, skew, SLVT, floorplan, power and
 IR checks, each seen to fail on bad inputs; CI with coverage and mutants
-(a clean-checkout run of `.ci/run` at 2eb03f9 passed in 1,422 s with an
-empty HOME, above the 20-minute aim, while the complex's clock tree and
-detailed route ran beside it). The four-state reset check passes on the
+(a clean-checkout run of `.ci/run` at c7f1f0f passed in 1,531 s with an
+empty HOME, above the 20-minute aim, while the complex's next build ran
+beside it). The four-state reset check passes on the
 tile's final netlist of e947466 (`make check-reset-tile`, 25 s). On the
 seventh build's final netlist and database the complex's scan shift check
 passes (77 chains, 47,062 scan flops, 0 wrong shifts, 297 s), its
@@ -147,7 +150,10 @@ run; the IR item has no row, since it passes):
   M4, and the finish stage takes the obstructions off. On the seventh
   build's clock tree database it moved the M5 guides in those bands from
   14,147 um to 4,485 um, with setup +0.3 ps and hold -0.7 ps at FF at
-  global route (-3.3 ps and -1.1 ps before); it has not been routed.
+  global route (-3.3 ps and -1.1 ps before). The eighth build, started
+  from the power stage with both changes (flow of 5eed58d), read the same
+  at global route (+0.3 ps, -0.6 ps); its detailed route has not been
+  finished (runs/complex_route_sixteenth.rst, section 7).
 - Flat timing (`check-flat-timing`: setup -15.7 ps at SS from tile to
   tile, hold -5.9 ps at FF from input ports into the tiles) and skew
   (`check-skew`, core_clk 106.6 ps at SS): tile[4]'s clock insertion
